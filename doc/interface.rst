@@ -1,0 +1,690 @@
+iprx interface
+==============
+
+iprx receives two copies of one SMPTE ST 2022-6 stream, one from each of two
+10GbE MACs, merges them by RTP sequence number as SMPTE ST 2022-7 describes,
+rebuilds lost datagrams from SMPTE ST 2022-5 row and column FEC and plays the
+stream out as 20-bit HD-SDI words on the SDI clock. This note gives what is
+seen at the ports and registers. It is the reference for the testbench and the
+reference model.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 90 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``mac_a_tdata``, ``mac_b_tdata``
+     - in
+     - 64
+     - core_clk
+     - AXI4-Stream data, first byte of the frame in bits 7:0
+   * - ``mac_a_tkeep``, ``mac_b_tkeep``
+     - in
+     - 8
+     - core_clk
+     - byte enables, all ones except on the last beat, contiguous from bit 0
+   * - ``mac_a_tlast``, ``mac_b_tlast``
+     - in
+     - 1
+     - core_clk
+     - last beat of a frame
+   * - ``mac_a_tuser``, ``mac_b_tuser``
+     - in
+     - 1
+     - core_clk
+     - frame error from the MAC, read on the last beat only
+   * - ``mac_a_tvalid``, ``mac_b_tvalid``
+     - in
+     - 1
+     - core_clk
+     - beat valid
+   * - ``mac_a_tready``, ``mac_b_tready``
+     - out
+     - 1
+     - core_clk
+     - low while the core is in reset, high otherwise
+   * - ``sdi_clk``
+     - in
+     - 1
+     -
+     - SDI clock, 74.25 MHz from the synthesizer
+   * - ``sdi_rst_n``
+     - in
+     - 1
+     - async
+     - SDI reset, active low
+   * - ``sdi_out_data``
+     - out
+     - 20
+     - sdi_clk
+     - HD-SDI word, first received bit in bit 19
+   * - ``sdi_out_valid``
+     - out
+     - 1
+     - sdi_clk
+     - high for words taken from the stream, low for underrun fill
+   * - ``freq_word``
+     - out
+     - 24
+     - core_clk
+     - frequency word for the video clock synthesizer
+   * - ``freq_update``
+     - out
+     - 1
+     - core_clk
+     - one-cycle pulse when ``freq_word`` takes a new value
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 25 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_in_data``, ``ring_in_valid``
+     - in
+     - 16, 1
+     - ring_clk
+     - ring input from the previous node
+   * - ``ring_out_data``, ``ring_out_valid``
+     - out
+     - 16, 1
+     - ring_clk
+     - ring output to the next node
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - test mode, bypasses the reset synchronizers; 0 in functional use
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable; 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - per chain
+     - scan chains 0 to 5 on core_clk, 6 on sdi_clk, 7 on ring_clk
+
+The three clocks are asynchronous to each other. ``scan_out`` is driven low
+until scan chains are inserted after synthesis.
+
+Frames on the MAC streams
+-------------------------
+
+Each stream carries Ethernet II frames without preamble or FCS. A beat with
+``tvalid`` high is always accepted while ``tready`` is high, so the receiver
+never stalls a stream. Gaps in ``tvalid`` are allowed anywhere, also inside a
+frame.
+
+Byte offsets below count from the first byte of the destination MAC address.
+Multi-byte fields are big-endian on the wire.
+
+.. list-table:: Fields that the receiver reads
+   :header-rows: 1
+
+   * - offset
+     - field
+     - media datagram
+     - FEC datagram
+   * - 12
+     - EtherType
+     - 0x0800
+     - 0x0800
+   * - 14
+     - IPv4 version and IHL
+     - 0x45
+     - 0x45
+   * - 16
+     - IPv4 total length
+     - 1424
+     - 1440
+   * - 23
+     - IPv4 protocol
+     - 17
+     - 17
+   * - 36
+     - UDP destination port
+     - ``MEDIA_PORT``
+     - ``MEDIA_PORT`` + 2 (column), + 4 (row)
+   * - 38
+     - UDP length
+     - 1404
+     - 1420
+   * - 42
+     - RTP byte 0 (version 2, no padding, extension or CSRC)
+     - 0x80
+     - 0x80
+   * - 43
+     - RTP marker and payload type
+     - any
+     - any
+   * - 44
+     - RTP sequence number
+     - seq
+     - FEC stream's own
+   * - 46
+     - RTP timestamp, 27 MHz
+     - ts
+     - any
+   * - 50
+     - RTP SSRC
+     - any
+     - copied into rebuilt datagrams
+   * - 54
+     - ST 2022-6 media header, 8 bytes
+     - bytes 4 to 7 equal ``FORMAT``
+     -
+   * - 54
+     - FEC header, 16 bytes (below)
+     -
+     - see below
+   * - 62
+     - media payload, 1376 bytes
+     - payload
+     -
+   * - 70
+     - recovery of the media header, 8 bytes
+     -
+     - XOR of the protected media headers
+   * - 78
+     - payload recovery, 1376 bytes
+     -
+     - XOR of the protected payloads
+
+A media frame is 1438 bytes and an FEC frame 1454 bytes. The FEC header
+follows SMPTE ST 2022-5 (section on the FEC header):
+
+.. list-table:: FEC header, offsets from the start of the FEC header
+   :header-rows: 1
+
+   * - offset
+     - field
+     - use
+   * - 0
+     - SNBase, 16 bits
+     - first protected media sequence number
+   * - 2
+     - length recovery, 16 bits
+     - XOR of the protected UDP lengths
+   * - 4
+     - E bit and PT recovery, 8 bits
+     - XOR of the protected RTP byte 1 (marker and payload type)
+   * - 5
+     - mask, 24 bits
+     - not read
+   * - 8
+     - TS recovery, 32 bits
+     - XOR of the protected RTP timestamps
+   * - 12
+     - X, D, type, index
+     - not read
+   * - 13
+     - offset, 8 bits
+     - 1 for a row, 10 for a column
+   * - 14
+     - NA, 8 bits
+     - 10 for a row, 5 for a column
+   * - 15
+     - SNBase extension
+     - not read
+
+The FEC matrix is 10 columns by 5 rows. A row FEC datagram with SNBase b
+protects b to b + 9. A column FEC datagram with SNBase b protects b, b + 10,
+b + 20, b + 30 and b + 40. Sequence arithmetic is modulo 65536 throughout.
+The receiver keys an FEC datagram by its kind (row or column) and SNBase. It
+needs no matrix origin, because the FEC header carries no column or row index.
+
+A frame is taken as part of the stream when its EtherType, IPv4 version, IHL
+and protocol match the table and its UDP destination port is ``MEDIA_PORT``,
+or ``MEDIA_PORT`` + 2 or + 4 with FEC enabled. Other frames, and frames that
+end before the UDP destination port, are ignored and counted in
+``IGNORED_FRAMES``. While ``CONTROL.enable`` is 0 every frame is ignored.
+
+Checks on a copy
+----------------
+
+Each copy of a datagram is judged when its last beat has been received and
+written to the store.
+
+``frame_ok`` is true when ``tuser`` is low on the last beat, the frame length
+equals 14 plus the IPv4 total length, and the copy fits its store slot
+(1,478 bytes for media and 1,574 bytes for FEC, counted from offset 0).
+
+``header_ok`` is true when the UDP length is 1404 (media) or 1420 (FEC), RTP
+byte 0 is 0x80, and, for media, header bytes 4 to 7 at offset 58 equal
+``FORMAT`` (byte 58 in ``FORMAT[31:24]``), or, for FEC, the offset and NA
+fields agree with the kind (1 and 10 for a row, 10 and 5 for a column).
+
+Merge rules
+-----------
+
+The receiver keeps a window of 128 sequence numbers starting at ``base``, the
+next sequence number to be played. Copies are taken in the order in which
+their checks complete. When copies from A and B complete in the same cycle, A
+is taken first.
+
+- The first media copy with ``frame_ok`` after reset, after a resynchronization
+  or after ``CONTROL.enable`` rises sets ``base`` to its sequence number. The
+  window is then active.
+- A media copy with ``frame_ok`` whose sequence number lies in the window and
+  has not been claimed claims it. It is counted in ``HEADER_ERRORS`` when it
+  fails ``header_ok``, and is still used.
+- A media copy whose sequence number has already been claimed, by the other
+  path or by a rebuild, is dropped and counted in ``DUPLICATES``. The
+  difference between its arrival time and the claiming copy's arrival time is
+  the path skew (``PATH_SKEW``, ``PATH_SKEW_MAX``); a rebuilt packet gives no
+  skew sample.
+- A copy without ``frame_ok`` never claims and is counted in ``FRAME_ERRORS``.
+- A copy below ``base`` is dropped and counted in ``LATE_DROPS``.
+- A copy beyond the window is dropped and counted in ``BEYOND_DROPS``.
+  ``RESYNC_COUNT`` consecutive media copies with ``frame_ok`` beyond the
+  window, or one such copy while no media slot is bound, cause a
+  resynchronization to that copy, which then claims.
+- An FEC copy needs ``frame_ok`` and ``header_ok`` and FEC enabled. It is
+  dropped when an FEC datagram of the same kind and SNBase is held, when its
+  last protected sequence number is below ``base``, or when its SNBase lies
+  beyond the window. Accepted FEC copies are counted in ``FEC_ACCEPTED``,
+  dropped ones in ``FEC_DROPPED``.
+- A copy that finds no free store slot to land in is discarded and counted in
+  ``NO_SLOT_DISCARDS``.
+
+A resynchronization frees every store slot that holds a packet, cancels every
+rebuild, restarts the playout delay and counts ``RESYNCS``. Writing 1 to
+``CONTROL.resync`` and the end of an SDI reset (below) also resynchronize; the
+window then waits for the next good copy.
+
+Recovery
+--------
+
+A row or column whose FEC datagram is held, whose members all lie in the
+window, and in which exactly one member is missing while all others are
+complete, is rebuilt. The rebuilt packet is the XOR of the FEC datagram and
+the other members:
+
+- media header and payload: the XOR of the recovery fields and the other
+  members' media headers and payloads;
+- UDP length: length recovery XOR the other members' UDP lengths;
+- RTP byte 1: PT recovery XOR the other members' RTP byte 1;
+- RTP timestamp: TS recovery XOR the other members' timestamps;
+- RTP byte 0 is 0x80, the sequence number is the missing one, the SSRC is the
+  FEC datagram's and the UDP checksum is 0.
+
+A rebuilt packet is complete, and may serve another rebuild or playout, only
+once all its words are written. Rows and columns are tried again as packets
+complete, so losses that need several rounds are rebuilt. A copy of a
+sequence number that a rebuild has claimed is a duplicate. Each rebuild
+completes within 2,400 core cycles of its claim without contention for the
+store; ``REBUILD_MAX_CYCLES`` holds the longest since reset. Recovered
+packets are counted in ``RECOVERED``.
+
+Playout and the SDI output
+--------------------------
+
+Playout starts once the newest claimed sequence number is ``PLAYOUT_DELAY``
+packets or more past ``base``. It then plays the packet at ``base``, advances
+``base``, and continues in sequence order as fast as the SDI FIFO takes words.
+
+The payload of each packet is a bit stream, most significant bit of each
+byte first. The 1,376-byte payloads of consecutive sequence numbers are
+joined without gaps, and the joined stream is cut into 20-bit words, the
+first bit into bit 19. A packet therefore gives 550.4 words and the 20-bit
+phase runs on across packet boundaries.
+
+When the packet at ``base`` is not complete and the SDI FIFO holds fewer than
+``LOW_WATER`` words, playout gives the packet up: ``base`` advances at once,
+1,376 zero bytes take the payload's place in the bit stream, and the packet is
+counted in ``FILLED``. Later copies and rebuilds of that sequence number are
+late.
+
+``sdi_out_data`` and ``sdi_out_valid`` change on the rising edge of
+``sdi_clk``. After either reset the SDI side sends fill until the FIFO has
+received 256 words, then one stream word every cycle with
+``sdi_out_valid`` high. When the FIFO runs empty it sends fill
+(``sdi_out_data`` = 0x10200, Y 0x040 and C 0x200, ``sdi_out_valid`` low),
+counts one underrun in ``UNDERRUNS`` for each such event, and resumes once 256
+words are held again. Words are never lost or repeated while ``sdi_out_valid``
+is high.
+
+
+Rates and limits
+----------------
+
+- Each path takes one beat every cycle. A media datagram arrives on each path
+  about every 667 core cycles, and 15 FEC datagrams come with every 50 media
+  datagrams.
+- The store holds 66 packets besides the four landing slots. A packet must be
+  rebuilt before playout reaches it, so ``PLAYOUT_DELAY`` must cover the
+  arrival of a matrix's FEC datagrams after its first packet plus the path
+  skew. With ``PLAYOUT_DELAY`` at 62, a path skew of up to 8 packet times
+  (5,300 core cycles) leaves a full 10x5 matrix recoverable; larger skews
+  are absorbed by the merge but leave less time for recovery.
+- Playout writes at most one 20-bit word a core cycle and needs 0.825 on
+  average, so it keeps the SDI FIFO full while packets are complete in time.
+
+Clock recovery
+--------------
+
+The loop compares the RTP timestamps of the reference path's media copies
+(``CONTROL.cr_path``) with their arrival times counted in SDI clock cycles.
+A 32-bit counter runs on ``sdi_clk`` and is read in the core domain through a
+Gray-coded synchronizer. For consecutive reference copies n - 1 and n with
+``frame_ok``, with arrival counts T and timestamps ts:
+
+    e(n) = e(n - 1) + 11 (ts(n) - ts(n - 1)) - 4 (T(n) - T(n - 1))
+
+because 74.25 MHz is 11/4 of the 27 MHz timestamp clock. e grows while the
+SDI clock runs slow, so a positive e raises the frequency word. The first copy after
+reset, after the loop is enabled or after an SDI reset sets the reference and
+e = 0. The integrator I sums e. The frequency word is
+
+    freq_word = CR_NOMINAL + (e >>> CR_GAIN.kp_shift) + (I >>> CR_GAIN.ki_shift)
+
+saturated to 24 bits, with arithmetic shifts, and is updated, with a
+``freq_update`` pulse, once for each copy used. The synthesizer is expected to
+run at 74.25 MHz x (1 + (freq_word - 0x800000) x 2^-28). While
+``CONTROL.cr_enable`` is 0 the word is ``CR_NOMINAL`` and e and I are 0.
+``PHASE_ERROR`` reads e (saturated to 32 bits).
+
+The register ring
+-----------------
+
+The ring carries frames of four 16-bit words, one word per ``ring_clk`` cycle
+with ``ring_in_valid`` high, and at least one idle cycle between frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - content
+   * - 0
+     - 15:12
+     - command: 0x1 read, 0x2 write, 0x9 read response, 0xA write response
+   * - 0
+     - 11:8
+     - status in a response: 0 done, 1 core in reset; 0 in a request
+   * - 0
+     - 7:4
+     - node number; this node is 1
+   * - 0
+     - 3:0
+     - tag, copied into the response
+   * - 1
+     - 15:0
+     - register address (word address, bits 11:0 decoded)
+   * - 2
+     - 15:0
+     - data bits 31:16
+   * - 3
+     - 15:0
+     - data bits 15:0
+
+A request for node 1 is taken off the ring and answered by a response frame
+with the same node number, tag and address. A read response carries the
+register value; a write response carries the written value. Every other frame
+is passed on unchanged and in order, delayed by at most 8 cycles. The
+response is sent in a gap between passing frames. A master keeps at most one
+request to this node outstanding; a request that arrives while one is
+outstanding is discarded without a response.
+
+While the core is in reset, a request is answered with status 1 and no
+register is read or written. The ring node takes frames from the third rising
+edge of ``ring_clk`` after ``ring_rst_n`` rises.
+
+Registers
+---------
+
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
+Counters are 32 bits, wrap, and clear only at core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x49505258
+     -
+   * - 0x001
+     - ``CONTROL``
+     - RW
+     - 0x00000003
+     - bit 0 enable, bit 1 fec_enable, bit 2 cr_enable, bit 3 cr_path
+       (0 A, 1 B), bit 4 resync (write 1, reads 0)
+   * - 0x002
+     - ``MEDIA_PORT``
+     - RW
+     - 20000
+     - bits 15:0, UDP port of the media stream
+   * - 0x003
+     - ``FORMAT``
+     - RW
+     - 0
+     - expected media header bytes 4 to 7
+   * - 0x004
+     - ``PLAYOUT_DELAY``
+     - RW
+     - 56
+     - bits 6:0, packets
+   * - 0x005
+     - ``RESYNC_COUNT``
+     - RW
+     - 8
+     - bits 7:0
+   * - 0x006
+     - ``CR_NOMINAL``
+     - RW
+     - 0x800000
+     - bits 23:0
+   * - 0x007
+     - ``CR_GAIN``
+     - RW
+     - 0x00001200
+     - bits 4:0 kp_shift, bits 12:8 ki_shift
+   * - 0x008
+     - ``LOW_WATER``
+     - RW
+     - 128
+     - bits 9:0, FIFO words
+   * - 0x010
+     - ``FRAMES_A``
+     - RO
+     - 0
+     - copies from A judged (media and FEC)
+   * - 0x011
+     - ``FRAMES_B``
+     - RO
+     - 0
+     - copies from B judged
+   * - 0x012
+     - ``DUPLICATES``
+     - RO
+     - 0
+     -
+   * - 0x013
+     - ``LATE_DROPS``
+     - RO
+     - 0
+     -
+   * - 0x014
+     - ``BEYOND_DROPS``
+     - RO
+     - 0
+     -
+   * - 0x015
+     - ``FRAME_ERRORS``
+     - RO
+     - 0
+     -
+   * - 0x016
+     - ``HEADER_ERRORS``
+     - RO
+     - 0
+     - media copies used despite a header mismatch
+   * - 0x017
+     - ``NO_SLOT_DISCARDS``
+     - RO
+     - 0
+     -
+   * - 0x018
+     - ``RESYNCS``
+     - RO
+     - 0
+     -
+   * - 0x019
+     - ``RECOVERED``
+     - RO
+     - 0
+     -
+   * - 0x01A
+     - ``FILLED``
+     - RO
+     - 0
+     - packets given up at playout
+   * - 0x01B
+     - ``PLAYED_A``
+     - RO
+     - 0
+     - packets played from a copy of A
+   * - 0x01C
+     - ``PLAYED_B``
+     - RO
+     - 0
+     -
+   * - 0x01D
+     - ``PLAYED_RECOVERED``
+     - RO
+     - 0
+     -
+   * - 0x01E
+     - ``FEC_ACCEPTED``
+     - RO
+     - 0
+     -
+   * - 0x01F
+     - ``FEC_DROPPED``
+     - RO
+     - 0
+     -
+   * - 0x020
+     - ``UNDERRUNS``
+     - RO
+     - 0
+     - SDI FIFO underrun events; cleared by either reset
+   * - 0x021
+     - ``PATH_SKEW``
+     - RO
+     - 0
+     - bit 31 set when B was ahead; bits 23:0 core cycles
+   * - 0x022
+     - ``PATH_SKEW_MAX``
+     - RO
+     - 0
+     - largest bits 23:0 of ``PATH_SKEW``
+   * - 0x023
+     - ``REBUILD_MAX_CYCLES``
+     - RO
+     - 0
+     - core cycles from claim to completion
+   * - 0x024
+     - ``PHASE_ERROR``
+     - RO
+     - 0
+     - e, two's complement
+   * - 0x025
+     - ``FREQ_WORD``
+     - RO
+     - 0x800000
+     - bits 23:0
+   * - 0x026
+     - ``PLAYOUT_TIMESTAMP``
+     - RO
+     - 0
+     - RTP timestamp stored with the last packet played
+   * - 0x027
+     - ``SLOT_ERRORS``
+     - RO
+     - 0
+     - played packets whose stored sequence number was not ``base``
+   * - 0x028
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 31 window active, bit 30 playing, bits 15:0 ``base``
+   * - 0x029
+     - ``IGNORED_FRAMES``
+     - RO
+     - 0
+     -
+   * - 0x030
+     - reserved
+     - RO
+     - 0
+     - kept free, reads 0
+
+Resets
+------
+
+Each clock domain has its own reset. A reset asserts at once and is released
+on the second rising edge of its clock after the port rises.
+
+- ``core_rst_n`` alone clears every core-domain unit, drops ``tready``, ends
+  playout and empties the store. Both halves of the SDI FIFO are cleared, so
+  the SDI output sends fill with ``sdi_out_valid`` low until the stream has
+  started again. The ring node answers requests with status 1 until the core
+  is out of reset; the register values are back at their reset values
+  afterwards. ``freq_word`` returns to its reset value 0x800000.
+- ``sdi_rst_n`` alone clears the SDI side and both halves of the SDI FIFO, and
+  ``UNDERRUNS``. The SDI output sends fill with ``sdi_out_valid`` low.
+  Playout stops while the reset lasts. When it ends the core resynchronizes,
+  so that the playout delay is normal again, and clock recovery takes a new
+  reference but keeps its integrator. The MAC streams are accepted
+  throughout.
+- ``ring_rst_n`` alone clears the ring node. A request in progress when the
+  ring reset asserts may or may not have been carried out and gets no
+  response. Core registers keep their values.
+
+Where requests meet
+-------------------
+
+- Copies of one sequence number from A and B in the same or consecutive
+  cycles: the first taken (A on a tie) claims, the other is a duplicate.
+- A rebuild's claim and a late copy of the same sequence number: whichever the
+  merge takes first wins; the other is dropped (the rebuild silently, the copy
+  as a duplicate).
+- A store bank wanted by several ports in one cycle: path writes first (the
+  path with more words waiting, A on a tie), then the recovery write, then
+  reads in round-robin order. A refused read is repeated. None of this is
+  visible at the ports while the stated rates hold.
+- A register written from the ring while the core updates it: counters and
+  status registers are read-only, so there is no conflict; ``CONTROL.resync``
+  acts once per write.
+- A played slot that a rebuild still reads: the slot is freed only when the
+  rebuild no longer needs it.
+- A rebuild whose target reaches ``base`` before it completes: the packet is
+  given up as above, and its slot is freed when the rebuild ends.

@@ -1,0 +1,191 @@
+iprx specification
+==================
+
+iprx is the IP-to-SDI receive block of the gateway chip. It takes two copies
+of one SMPTE ST 2022-6 stream from two 10GbE MACs, merges them by RTP
+sequence number as in SMPTE ST 2022-7, rebuilds lost datagrams from SMPTE ST
+2022-5 row and column FEC, and plays the stream out as 20-bit HD-SDI words on
+the SDI clock. It is one flat level in IHP SG13G2, timed at 90 MHz, with 13
+SRAMs.
+
+What is seen at the ports and registers is specified in
+:doc:`interface`. The units and the signals between them are in
+:doc:`microarchitecture`. This note gives the plan: sizes and margins, clocks
+and resets, the floorplan and the power grid.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+   * - ``rx_path`` (A, B)
+     - core
+     - AXI4-Stream in, parse and check, write each copy into its landing slot,
+       one record per copy
+   * - ``merge``
+     - core
+     - one-cycle claim loop, window bitmaps, slot pools, FEC table, sequence
+       map, descriptors and arrival log
+   * - ``store``
+     - core
+     - nine bank controllers on nine 2048x64 SRAMs, write FIFOs, arbitration,
+       read returns
+   * - ``recovery``
+     - core
+     - scheduler over the FEC table and ``CONTEXTS`` XOR contexts
+   * - ``playout``
+     - core
+     - sequence-order reads, 64-to-20-bit gearbox, give-up and fill
+   * - ``sdi_fifo``
+     - core, sdi
+     - 512x32 two-port SRAM, Gray pointers, SDI time and underrun counters
+   * - ``clock_recovery``
+     - core
+     - PI loop from RTP timestamps and SDI-clock arrival times
+   * - ``ring_node``
+     - ring
+     - ring frames, handshake to the core
+   * - ``registers``
+     - core
+     - configuration, counters and status
+
+Sizes and margins
+-----------------
+
+Store. A media copy occupies 175 words from its UDP length on, so a slot is
+180 words (30 rows in each of six banks). The 10x5 matrix needs 50 packets
+held until its column FEC has arrived, and path skew and the playout lag add
+to this. We keep 66 bindable media slots and one landing slot per path, 68 in
+all, in 2,040 of the 2,048 rows. FEC copies occupy 177 words and get 192-word
+slots (64 rows in each of three banks), 30 bindable for two matrices of 15 FEC
+datagrams and two landing slots.
+
+Word interleaving. Word w of media slot s lies in bank (s + w) mod 6, so a
+path writing one word a cycle visits each bank every sixth cycle and two
+writers collide on one bank at most once before they fall into step. Each
+path has an 8-word FIFO in the store, and the fuller FIFO wins a collision.
+
+SRAM read path. Clock to DOUT of the 2048x64 is 9.0 to 9.3 ns at the slow
+corner, 9.8 ns with the 5% late derate. The period less 0.334 ns of
+uncertainty leaves 0.98 ns for the capture flop's setup, wire and skew, so
+DOUT is captured by a plain register beside the macro. A read is therefore
+fixed at four edges from the consumer's request register to its return
+register (request, pin register, SRAM, DOUT register), and a refused read
+returns a miss in its own slot. Address and data inputs have about 5 ns to
+spare.
+
+Merge loop. Copies from both paths can complete in consecutive cycles, so
+the compare of ``seq - base`` with the window, the bitmap lookup and the claim
+are one cycle from ``base`` and the bitmap back to themselves. That is a
+16-bit subtract, a 128:1 select and the set, about 14 gate levels. We keep
+1.5 ns of slack on it for the ``header_ok`` term that a later revision adds.
+
+Recovery. A row rebuild reads nine media words and one FEC word for each of
+175 words plus one more FEC word for the SSRC, 1,751 reads. At one read a
+cycle, with a refusal in about one read in six, a row takes about 2,100
+cycles, inside the 2,400-cycle budget. A column needs five reads a word. Each
+context overlaps the reads of two consecutive words, because waiting for all
+returns of one word before the next costs 14 cycles a word (2,450 in all).
+
+Playout. The SDI FIFO drains 74.25 / 90 = 0.825 words a core cycle. A 64-bit
+word gives 3.2 SDI words, so playout reads the store in 26% of cycles on
+average and 31% at the peak of a packet. The FIFO's 512 words cover 6.9 us.
+Playout gives up a packet that is not complete once the FIFO holds fewer than
+``LOW_WATER`` (128) words, 1.7 us before it would run empty, and replaces its
+payload by 1,376 zero bytes so that the 20-bit phase holds.
+
+Clock recovery. The 27 MHz RTP clock and the 74.25 MHz SDI clock are in the
+ratio 4 to 11, so the phase error per packet is 4 dT - 11 dts in units of
+1/297 MHz. Arrival times come from a counter on the SDI clock, so the loop
+sees the SDI clock that it steers.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (func)
+     - period (shift)
+     - setup uncertainty
+   * - ``core_clk``
+     - 11.111 ns
+     - 40 ns
+     - 0.334 ns
+   * - ``sdi_clk``
+     - 13.468 ns
+     - 40 ns
+     - 0.405 ns
+   * - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - 1.2 ns
+
+The clocks are asynchronous. The crossings are the SDI FIFO pointers, the
+SDI time and underrun counters (Gray codes through two-flop synchronizers),
+and the ring handshake (``reg_req`` and ``reg_ack`` through ``sync_bit``,
+address and data held stable). Each is bounded by ``set_max_delay
+-ignore_clock_latency`` of at most one core period with ``set_false_path
+-hold``.
+
+Resets assert asynchronously and release through ``reset_sync`` on the second
+edge. The SDI FIFO, playout and the clock recovery's SDI reference see the
+AND of the core and SDI resets, synchronized into each clock. The ring node
+sees the AND of the core and ring resets as its ``core_up`` flag, which clears
+its handshake at once when the core reset asserts and answers requests with
+an error until the core is out of reset. ``test_mode`` bypasses every
+synchronizer so that scan controls the resets.
+
+Every flop is a scan flop. Chains 0 to 5 are on ``core_clk``, chain 6 on
+``sdi_clk`` and chain 7 on ``ring_clk``, balanced within each domain and
+stitched by location after global placement. No chain ends on the first
+stage of a synchronizer. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1
+by case analysis and every clock runs at 25 MHz. Clock gates (sg13g2_slgcp_1
+through ``clock_gate``) take ``scan_en`` as their test enable.
+
+Floorplan
+---------
+
+The nine 2048x64 macros are 784.5 x 626.7 um with all signal pins along one
+long edge. They stand in three tiers of three:
+
+- top tier, media banks 0 to 2, R0, against the north edge, pins down;
+- channel A, 160 um, with the six media bank controllers;
+- middle tier, media banks 3 to 5, mirrored, pins up;
+- bottom tier, FEC banks 0 to 2, R0, pins down, 10 um below the middle tier;
+- channel B, 110 um, along the south edge, with the FEC bank controllers.
+
+The columns are 30 um apart so that buses to far banks can drop from Metal5
+between them. The west strip holds both receive paths, merge, recovery and
+the sequence map and descriptor macros, pins east. The east strip holds
+playout, the SDI FIFO macro with its read port toward the east edge, clock
+recovery, the arrival log, ring node and registers.
+
+The stack sets the core height at 3 x 626.7 + 160 + 110 + 10 = 2,160 um. The
+width follows from 48% utilization (standard-cell area over core area less
+macro area) on the synthesized netlist and is recorded in the README with the
+run that measured it. We take "about 3:2" as an aspect ratio from 1.35 to
+1.65.
+
+Power
+-----
+
+Metal1 rails, TopMetal1 vertical and TopMetal2 horizontal straps, and Metal5
+straps over each SRAM that join its Metal4 supply pins to TopMetal1. The
+block's supply pins are on TopMetal2. Static IR drop must stay within 3% per
+rail.
+
+Later revisions
+---------------
+
+- The claim loop carries ``header_ok`` from the start and keeps 1.5 ns of
+  slack for it.
+- Clock recovery has a packet-seen strobe and an explicit integrator update
+  enable, and register address 0x030 is kept free and reads 0.
+- Placement density near merge and clock recovery stays below 60%, so that
+  up to 300 cells fit without moving the SRAMs or the clock tree.
