@@ -1,0 +1,79 @@
+IPRX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+IPRX_FLOW := $(IPRX_ROOT)/flow
+
+export DESIGN_NAME = iprx
+export DESIGN_NICKNAME = iprx
+export PLATFORM = ihp-sg13g2
+
+# SOURCES
+# STUB_UNITS names units that are read from STUB_DIR instead of rtl/.
+STUB_UNITS ?=
+STUB_DIR ?= $(IPRX_ROOT)/build/flow/stubs
+RTL_FILES = $(IPRX_ROOT)/rtl/iprx_pkg.sv \
+            $(filter-out $(IPRX_ROOT)/rtl/iprx_pkg.sv $(STUB_UNITS:%=$(IPRX_ROOT)/rtl/%.sv), \
+                         $(sort $(wildcard $(IPRX_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(RTL_FILES) $(STUB_UNITS:%=$(STUB_DIR)/%.sv)
+export SYNTH_HDL_FRONTEND = slang
+
+# CONSTRAINTS
+export SDC_FILE = $(IPRX_FLOW)/sdc/flow.sdc
+export IPRX_SDC_DIR = $(IPRX_FLOW)/sdc
+export ABC_CLOCK_PERIOD_IN_PS = 11111
+
+# SRAMS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_2048x64_c2_bm_bist \
+        RM_IHPSG13_1P_256x32_c2_bm_bist \
+        RM_IHPSG13_1P_256x16_c2_bm_bist \
+        RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)
+export ADDITIONAL_GDS = $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+export ADDITIONAL_SLOW_LIBS = $(SRAMS:%=$(SRAM_DIR)/lib/%_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(SRAMS:%=$(SRAM_DIR)/lib/%_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(SRAMS:%=$(SRAM_DIR)/lib/%_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+
+# Timing is repaired at the slow corner for setup and the fast corner for hold.
+export CORNERS = slow fast
+
+# SYNTHESIS
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# The core is sized from the synthesized area in the floorplan hook.
+export PRE_FLOORPLAN_TCL = $(IPRX_FLOW)/scripts/core_size.tcl
+export POST_FLOORPLAN_TCL = $(IPRX_FLOW)/scripts/post_floorplan.tcl
+export MAKE_TRACKS = $(IPRX_FLOW)/scripts/make_tracks.tcl
+export FASTROUTE_TCL = $(IPRX_FLOW)/scripts/fastroute.tcl
+export IPRX_CORE_HEIGHT = 2160
+export IPRX_TARGET_UTILIZATION = 0.48
+export IPRX_ASPECT_MIN = 1.35
+export IPRX_ASPECT_MAX = 1.65
+export IPRX_DIE_MARGIN = 10
+export MACRO_PLACEMENT_TCL = $(IPRX_FLOW)/scripts/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(IPRX_FLOW)/scripts/macro_check.tcl
+export TAPCELL_TCL = $(IPRX_FLOW)/scripts/tapcell.tcl
+export PDN_TCL = $(IPRX_FLOW)/scripts/pdn.tcl
+export POST_PDN_TCL = $(IPRX_FLOW)/scripts/supply_check.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(IPRX_FLOW)/scripts/pins.tcl
+export PLACE_PINS_ARGS = -exclude bottom:*
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(IPRX_FLOW)/scripts/post_global_place.tcl
+# The placement optimizer leaves cells off the sites of the rows cut beside
+# the macros, and detailed placement then fails its own check.
+export ENABLE_DPO = 0
+export POST_DETAIL_PLACE_TCL = $(IPRX_FLOW)/scripts/post_detail_place.tcl
+
+# CLOCK TREE AND REPAIR
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(IPRX_FLOW)/scripts/route_layers.tcl

@@ -1,0 +1,2 @@
+set iprx_mode shift
+source [file join [file dirname [info script]] iprx.sdc]
