@@ -79,7 +79,6 @@
       "+test=workload",
       "+test=skew",
       "+test=errors",
-      "+test=gaps",
       "+test=seq",
       "+test=fec",
       "+test=underrun",

@@ -256,9 +256,9 @@ needs no matrix origin, because the FEC header carries no column or row index.
 
 A frame is taken as part of the stream when its EtherType, IPv4 version, IHL
 and protocol match the table and its UDP destination port is ``MEDIA_PORT``,
-or ``MEDIA_PORT`` + 2 or + 4 with FEC enabled. Other frames, and frames that
-end before the UDP destination port, are ignored and counted in
-``IGNORED_FRAMES``. While ``CONTROL.enable`` is 0 every frame is ignored.
+or ``MEDIA_PORT`` + 2 or + 4 with FEC enabled. Other frames, and frames of 38
+bytes or fewer, which end before the first byte that the store keeps, are
+ignored and counted in ``IGNORED_FRAMES``. While ``CONTROL.enable`` is 0 every frame is ignored.
 
 Checks on a copy
 ----------------
@@ -309,9 +309,10 @@ is taken first.
   ``NO_SLOT_DISCARDS``.
 
 A resynchronization frees every store slot that holds a packet, cancels every
-rebuild, restarts the playout delay and counts ``RESYNCS``. Writing 1 to
-``CONTROL.resync`` and the end of an SDI reset (below) also resynchronize; the
-window then waits for the next good copy.
+rebuild, restarts the playout delay and counts ``RESYNCS``. A rising
+``CONTROL.enable``, writing 1 to ``CONTROL.resync`` and the end of an SDI
+reset (below) also resynchronize and count; the window then waits for the
+next good copy.
 
 Recovery
 --------

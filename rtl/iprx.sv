@@ -1,6 +1,6 @@
 // IP-to-SDI receiver: ST 2022-6 merge, ST 2022-5 recovery and HD-SDI playout.
 module iprx #(
-  parameter int CONTEXTS = 2
+  parameter int CONTEXTS = 1   // chosen from the trial synthesis; 1 to 4 are supported
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
