@@ -40,8 +40,9 @@ First review
        and its 8-word buffer overflows while ``tready`` is high.
      - high
      - The path with more words waiting wins a bank, A on a tie.
-     - bench ``test=gaps`` (input_stall_cycles 0, stream exact); store
-       assertion on FIFO overflow
+     - bench ``test=underrun`` (random ``tvalid`` gaps on both paths with
+       aligned frames, input_stall_cycles 0, stream exact); store assertion
+       on FIFO overflow
    * - R4
      - Two grants for one reader's return slot make two registers drive one
        return bus; waiting for every grant instead makes a row rebuild take
@@ -58,7 +59,8 @@ First review
      - high
      - Resynchronization after ``RESYNC_COUNT`` copies beyond the window, or
        at once when no slot is bound.
-     - bench ``test=sequence`` (jump and long outage on both paths)
+     - bench ``test=seq`` (jump, wrap and an outage on both paths of 20
+       packet times)
    * - R6
      - A core reset alone clears the FIFO write pointer but not the read
        pointer; an SDI reset alone replays old entries; a ring access during
@@ -66,7 +68,8 @@ First review
      - high
      - Either reset clears both FIFO halves and the SDI side sends fill; the
        ring node answers with status 1 during a core reset.
-     - bench ``test=reset_core``, ``test=reset_sdi``, ``test=reset_ring``
+     - bench ``test=core_reset``, ``test=sdi_reset``, ``test=ring`` (the
+       ring reset)
    * - R7
      - The first outline cannot hold the macro stack and misses 48%
        utilization; a 3:2 outline at 48% is shorter than the stack.
@@ -126,7 +129,7 @@ Second review
      - high
      - A resynchronization returns every bound media and FEC slot to the free
        pools, cancels every rebuild and restarts the playout delay.
-     - Murphi ``slot_lifecycle``; bench ``test=sequence`` (stream and
+     - Murphi ``slot_lifecycle``; bench ``test=seq`` (stream and
        ``NO_SLOT_DISCARDS`` after repeated jumps)
    * - S2
      - A row rebuild claims 1005 and sets its received bit at once; a column
@@ -152,8 +155,9 @@ Second review
      - high
      - Arrival times are counted on the SDI clock and carried into the core
        as a Gray code.
-     - bench ``test=clock`` (error settles with the synthesizer modelled from
-       ``freq_word``)
+     - bench ``test=cr`` checks every loop update against the model with the
+       synthesizer following ``freq_word``; settling itself takes seconds at
+       the specified gain scale and is not shown in simulation (open)
    * - S5
      - A packet neither received nor rebuilt at its playout time: skipping
        it shifts the 20-bit raster, and a late copy would bind a slot that
@@ -170,4 +174,4 @@ Second review
        store holds, and the lag never shrinks.
      - high
      - The end of an SDI reset resynchronizes the merge.
-     - bench ``test=reset_sdi``
+     - bench ``test=sdi_reset``

@@ -715,7 +715,7 @@ package iprx_model;
     // Stream kind as the receiver sees it, -1 when ignored. Frames that arrive
     // while CONTROL.enable is 0 are ignored and counted like other ignored frames.
     static function int judged_kind(frame_t f);
-      if (!m_enable || f.len < 38)
+      if (!m_enable || f.len <= 38)
         return -1;
       if (f.mod == M_ETYPE || f.mod == M_PROTO || f.mod == M_IHL)
         return -1;
@@ -970,14 +970,15 @@ package iprx_model;
           was = m_enable;
           m_enable = int'(c.value & 1);
           m_fec    = int'((c.value >> 1) & 1);
+          // One write that both raises enable and sets resync may count once or
+          // twice, so plans keep the two apart.
+          if (((c.value >> 4) & 1) && m_enable && !was)
+            merr("a write raises enable and sets resync together");
           if ((c.value >> 4) & 1) begin
             cnt(p, C_RESYNC, t, t + LAT);
             open_seg(p, t, 1);
           end else if (m_enable && !was) begin
-            // Enable rising restarts the window but is not a resynchronization,
-            // so it does not count RESYNCS.
-            if (m_active)
-              merr("enable raised with an active window");
+            cnt(p, C_RESYNC, t, t + LAT);
             open_seg(p, t, 4);
           end
         end

@@ -84,11 +84,6 @@ module iprx_tb;
 
   localparam longint W = 250;    // core cycles within which a ring write acts
 
-  // Sign of the phase error as the interface note writes it, e = 4 dT - 11 dts.
-  // With the stated synthesizer law this sign gives positive feedback; flip it
-  // here if the note is corrected.
-  localparam longint CR_SIGN = 1;
-
   initial begin
     core_clk      = 1'b0;
     sdi_clk       = 1'b0;
@@ -996,7 +991,7 @@ module iprx_tb;
       sh_reg[R_DELAY]      = 56;
       sh_reg[R_RESYNC_CNT] = 8;
       sh_reg[R_CR_NOMINAL] = 'h80_0000;
-      sh_reg[R_CR_GAIN]    = 'h0C06;
+      sh_reg[R_CR_GAIN]    = 'h1200;
       sh_reg[R_LOW_WATER]  = 128;
     endfunction
 
@@ -1186,7 +1181,8 @@ module iprx_tb;
         dts = (ts - cr_ts0) & 64'hFFFF_FFFF;
         if (dts >= 64'h8000_0000)
           dts -= 64'h1_0000_0000;
-        cr_e = CR_SIGN * (4 * (sdi_cyc - cr_t0) - 11 * dts);
+        // the per-copy steps of e sum to the difference from the reference copy
+        cr_e = 11 * dts - 4 * (sdi_cyc - cr_t0);
         cr_i += cr_e;
         cr_n++;
         cr_ni++;
@@ -1881,7 +1877,7 @@ module iprx_tb;
       vals[R_DELAY]      = 4;
       vals[R_RESYNC_CNT] = 8;
       vals[R_CR_NOMINAL] = 'h80_0000;
-      vals[R_CR_GAIN]    = 'h0C06;
+      vals[R_CR_GAIN]    = 'h1200;
       vals[R_LOW_WATER]  = 128;
       q_write(R_FORMAT, 'hA5C3_0F96);
       q_read(R_FORMAT);
@@ -2149,7 +2145,7 @@ module iprx_tb;
             modify(0, e, s, M_TUSER, 0);
             modify(1, e, s, M_TUSER, 0);
           end
-          // 38 bytes hold the whole UDP port, so such a copy is judged, not ignored
+          // a 38-byte copy ends before the first byte the store keeps and is ignored
           12: begin
             modify(0, e, s, M_TRUNC, 44);
             modify(1, e, s, M_TRUNC, 38);
