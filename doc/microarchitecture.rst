@@ -51,9 +51,13 @@ slot and word.
 rx_path
 -------
 
-``s_tready`` is a register that is 0 in reset and 1 after. The path parses the
-frame as it arrives and emits each slot word one cycle after the beat that
-completes it. A word leaves as a store write entry ``wr_*``: ``wr_valid``
+``s_tready`` is a register that is 0 in reset and 1 after. The AXI inputs
+(``s_tdata``, ``s_tkeep``, ``s_tlast``, ``s_tuser``, ``s_tvalid``) are
+registered at the port before any logic, so the path sees each beat one
+cycle after it was on the port. All cycles in this section count from the
+beat as it leaves that input register. The path parses the frame as it
+arrives and emits each slot word one cycle after the beat that completes it.
+A word leaves as a store write entry ``wr_*``: ``wr_valid``
 writes ``wr_data`` to word ``wr_word`` of media slot ``wr_slot`` (or FEC slot,
 with ``wr_fec``). At most one entry leaves per cycle. The landing slot is
 sampled from ``land_*`` when word 0 is emitted; with ``land_*_valid`` low at
@@ -86,10 +90,10 @@ in its SRAM pin register. The path registers it and pulses ``rec_landed``
 one cycle later. Marks are answered in order and never in the cycle of the
 mark entry, so ``rec_landed`` comes once per record, in record order, and
 after its ``rec_valid``. Several records can wait for ``rec_landed`` at once,
-up to the depth of the store's path FIFO. The merge marks a packet complete
-only on its ``rec_landed``.
+up to the depth of the store's path FIFO plus its input register. The merge
+marks a packet complete only on its ``rec_landed``.
 
-.. list-table:: Record timing, last beat in cycle L
+.. list-table:: Record timing, last beat in the input register in cycle L
    :header-rows: 1
 
    * - event
@@ -99,7 +103,7 @@ only on its ``rec_landed``.
    * - mark entry and ``rec_valid``, with a tail word
      - L + 2
    * - ``wr_mark_done``
-     - mark entry + 2 or later
+     - mark entry + 3 or later
    * - ``rec_landed``
      - ``wr_mark_done`` + 1
    * - new landing slot on ``land_*``
@@ -110,60 +114,232 @@ only on its ``rec_landed``.
 store
 -----
 
-Nine bank controllers, each with one SRAM and its pin-side registers. Write
-entries from each path enter an 8-entry FIFO. Each bank grants one access a
-cycle in this order: the path FIFO heads (the fuller FIFO first, A on a tie),
-the recovery write, then reads in round-robin order. A FIFO is never full
-while each path gives at most one entry a cycle at the stated rates; an
-assertion checks it.
+Nine bank controllers, each with one SRAM and its pin-side registers. The
+bank controllers sit in the channels next to their macros, far from the
+paths and readers, so every bank decides on flops wherever it can.
+
+Each path entry is registered at the store's input, mapped to its bank
+(one-hot) and row, and queued in an 8-entry FIFO whose oldest entry is held
+in a head register. The head registers of both paths, the head of the
+recovery write queue and a registered priority bit (B holds more entries
+than A) go to all nine banks. Each bank grants one access a cycle in this
+order: the path heads (the fuller FIFO first, A on a tie), the recovery
+write, then reads in round-robin order. The FIFOs sit together and work out
+their own pops from the same head registers, so no grant travels back from a
+bank. A head without data (a mark without a word) retires at once. An entry
+reaches its pin register three cycles after it leaves the path when its FIFO
+is empty and its bank is free. A FIFO is never full while each path gives at
+most one entry a cycle at the stated rates; an assertion checks it.
 
 Reads: ``rd_valid`` (with ``rd_fec``, ``rd_slot``, ``rd_word``) in cycle t
 gives ``ret_valid`` in cycle t + 4, with ``ret_data`` if granted or
 ``ret_miss`` if refused. The bank decides at edge t + 1 (request in the pin
 register), the SRAM is clocked at edge t + 2, DOUT is captured beside the
-macro at edge t + 3 and the return register loads at edge t + 4. A reader may
-request every cycle and gets exactly one return for each request, in order.
+macro at edge t + 3 and the return register loads at edge t + 4. The read
+request is the only input a bank takes straight from another unit. A reader
+may request every cycle and gets exactly one return for each request, in
+order.
 
-Recovery write: ``rw_valid`` with slot, word and data; ``rw_grant`` answers
-in the same cycle, and an ungranted write is held and offered again.
+Recovery write: ``rw_grant`` is a registered ready. When it is high in cycle
+t, the store takes a write in cycle t + 1. Recovery raises ``rw_valid`` (with
+slot, word and data) only in such a cycle, for one cycle per write, and the
+write is taken without an answer. Accepted writes wait in a queue of four
+(the input register counts as one) and go to their banks in order whenever
+no path head wants the same bank. ``rw_grant`` stays low while the writes
+already accepted, plus one that the last grant may still bring, fill the
+queue. A queued write waits only while path heads take its bank, a few
+cycles at the stated rates, long before playout or another rebuild can read
+the word.
 
 merge
 -----
 
-The merge loop takes one operation a cycle, in this priority: ``advance``
-from playout, the SDI-reset or register resync, the record of A, of B,
-recovery's ``complete``, recovery's ``claim``, and FEC retirement. Records
-wait in one register per path. Per sequence number the loop keeps two bits,
-``claimed`` and ``complete``, indexed by ``seq[6:0]`` over the window
-[base, base + 127].
+The merge loop takes one operation a cycle, in this priority: the resync,
+``advance`` from playout, the waiting record of A or B (the older first, A on
+a tie), a landed claim of A, of B, recovery's ``complete`` and recovery's
+``claim``. Per sequence number the loop keeps two bits, ``claimed`` and
+``complete``, indexed by ``seq[6:0]`` over the window [base, base + 127].
 
-- A received media copy that claims sets both bits, binds the path's landing
-  slot, writes the sequence map entry ``{1, seq[15:8], slot}`` at
-  ``seq[7:0]``, the descriptor ``{13'b0, header_ok, origin[1:0], seq}``
-  (origin 0 A, 1 B, 2 recovered) at the slot number, and the arrival log
-  ``{path, time[30:0]}`` at ``seq[7:0]``. The path gets a new landing slot
-  from the free mask within 4 cycles of the record.
-- A duplicate reads the arrival log and gives a path skew sample 5 cycles
-  later.
+The sequence number of the next operation is chosen a cycle ahead into a
+register, so the window test starts from flops. The claim loop (``base`` and
+``claimed`` through the window test back to ``claimed``) is the only state
+that is decided and updated in the same cycle. Everything the loop decides
+for the slot pool, the FEC table and the SRAM tables is registered on the way
+and applied a cycle later, from registers that sit with the state they
+change.
+
+- A received media copy that claims sets ``claimed``, writes the sequence map
+  entry ``{1, seq[15:8], slot}`` at ``seq[7:0]``, the descriptor
+  ``{13'b0, header_ok, origin[1:0], seq}`` (origin 0 A, 1 B, 2 recovered) at
+  the slot number, and the arrival log ``{path, time[30:0]}`` at
+  ``seq[7:0]``. ``complete`` follows on its ``rec_landed``.
+- A duplicate reads the arrival log and gives a path skew sample 6 cycles
+  after its loop operation.
 - ``claim_valid``/``claim_seq`` is held until the one-cycle ``claim_done``.
-  A grant sets ``claimed`` only, pops a free slot as ``claim_slot`` and writes
-  the map and descriptor. A refusal (seq outside [base + 1, base + 127],
-  already claimed, no free slot, or window inactive) leaves all unchanged.
+  A grant sets ``claimed`` only, takes a free slot as ``claim_slot`` and
+  writes the map and descriptor. A refusal (seq outside [base + 1,
+  base + 127], already claimed, no free slot, or window inactive) leaves all
+  unchanged.
 - ``complete_valid`` sets ``complete`` when the sequence number is still in
   the window and claimed. Otherwise the loop releases ``complete_slot``.
 - ``advance`` clears both bits at ``base[6:0]`` and increments ``base``.
 - ``release_valid`` marks a played media slot, and ``retire_valid`` a
   retired FEC slot. Such slots return to the free masks in the first cycle in
   which ``media_in_use`` or ``fec_in_use`` does not hold them.
-- A resynchronization clears both bitmaps and the FEC table, returns every
-  media and FEC slot except the four landing slots to the free masks, and
-  pulses ``resync`` for one cycle. Recovery cancels its contexts and playout
-  restarts on that pulse.
 
 ``base_claimed`` and ``base_complete`` are the bits at ``base``.
 ``head_offset`` is the newest claimed sequence number minus ``base``, or 0.
 ``fec_valid``, ``fec_row`` and ``fec_snbase`` give the FEC table in flops, one
 entry per FEC slot.
+
+Records and landing
+~~~~~~~~~~~~~~~~~~~
+
+Each path's record waits in one register until the loop takes it. A taken
+record moves to the path's landing queue, a ring of four entries, and waits
+there for its ``rec_landed``. Landings are counted, so a ``rec_landed`` that
+comes before the loop has taken its record is kept. When the head has landed:
+
+- a media copy that claimed is taken by the loop as a landed claim. It sets
+  ``complete`` and binds the slot while the sequence number is still in the
+  window and claimed, and otherwise sends the slot to played;
+- an accepted FEC datagram leaves at once and its table entry becomes visible
+  in ``fec_valid``;
+- any other copy leaves at once and its slot goes back to the free mask.
+
+Recovery's completions wait in a queue of one entry per context, so that a
+completion that meets a busy loop is not lost. A completion in the cycle of
+``resync`` is dropped, and a resync empties the queue.
+
+Slot pool
+~~~~~~~~~
+
+Every media slot is free, landing, held, bound or played, and every FEC slot
+is free, landing, held, in the table or retired. A landing slot is the slot
+that ``land_*`` shows to a path. A held slot holds a recorded copy whose data
+may still be on its way to the store, so it is never given out again before
+its ``rec_landed``. Assertions check that the masks never overlap.
+
+The lowest and the highest free slot are searched every cycle into candidate
+registers. A takes the lowest, B the highest, and a claim the lowest. A
+candidate is not used in the cycle after any pop, because the search did not
+see that pop. A granted claim is left out of the search while its pop is
+applied. A claim waits while the candidates are not used, and in a cycle in
+which path A takes a landing slot, or B takes one and both candidates are the
+same slot.
+
+.. list-table:: Slot transitions, each applied at the end of the cycle given
+   :header-rows: 1
+
+   * - transition
+     - cause
+     - cycle
+   * - free to landing
+     - a path without a landing slot, or a record of that kind
+     - record + 1, or + 2 after a pop or grant in the record's cycle
+   * - landing to held
+     - the record
+     - record + 1
+   * - free to bound
+     - a granted claim
+     - grant + 1
+   * - held to bound or played
+     - a landed claim
+     - loop operation + 1
+   * - held to free
+     - a landed copy that was not kept
+     - head leaves + 1
+   * - held to table
+     - a landed accepted FEC datagram
+     - head leaves + 1
+   * - bound to played
+     - ``release_valid``, or a rebuild completing outside the window
+     - release, or loop operation + 1
+   * - played or retired to free
+     - ``media_in_use`` or ``fec_in_use`` clear
+     - first such cycle
+   * - bound, played, table, retired to free
+     - a resync
+     - resync applied
+
+So a path sees its new landing slot on ``land_*`` in the second cycle after
+``rec_valid``, or in the third, and within the four cycles that rx_path
+allows. ``land_*`` shows the old slot until then, which rx_path never
+samples in that time.
+
+FEC table
+~~~~~~~~~
+
+An accepted FEC datagram is written into its slot's entry a cycle after the
+loop accepts it. Until then its kind and SNBase wait in a register, and the
+duplicate match compares the loop operand with both the 32 entries and that
+register. The entries and the operand are flops, so the 32-way compare sits
+at the start of the loop's cycle.
+
+Resync
+~~~~~~
+
+A resync is asked for by a rising ``sdi_up``, a rising ``cfg_enable``, a
+``cfg_resync`` pulse, or a media copy beyond the window as the interface note
+describes. The three inputs are registered on entry, and their edges are
+taken between two registers. The decision is registered in ``resync_decided``,
+and every register group (loop, slot pool, FEC table, each landing queue)
+loads its own copy of it the next cycle, in which the resync is applied. The
+copies carry the keep attribute, so that synthesis does not merge them and
+the clear fans out from each group and not from the loop.
+
+- The loop takes no operation in the decision cycle, except an advance, and
+  none in the applied cycle.
+- The applied cycle clears both bitmaps, the window, the FEC table and the
+  completion queue, marks every landing queue entry as given up, and returns
+  every bound, played, table and retired slot to the free masks. Landing and
+  held slots stay, so a given up copy frees its slot on its ``rec_landed``.
+- ``resync`` and ``ev_resync`` pulse in the cycle after. Recovery cancels its
+  contexts and playout restarts on ``resync``. Advances from the decision
+  cycle to the cycle of ``resync`` are dropped, and so are completions in the
+  cycle of ``resync``.
+- A copy that resynchronizes is not taken in its decision cycle. It waits in
+  its record register through the resync and then opens the new window as
+  the first copy.
+
+Registered inputs and outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``advance``, ``sdi_up``, ``cfg_enable`` and ``cfg_resync`` are registered on
+entry. The other inputs feed registers through a few gates: records the
+record registers and the operand, ``rec_landed`` the landing counters,
+``claim_*`` the operand, ``complete_*`` the completion queue, releases,
+retirements and the in-use masks the slot pool, and read requests the SRAM
+pin registers. Every output is a register.
+
+.. list-table:: Output timing, events in cycle t
+   :header-rows: 1
+
+   * - output
+     - timing
+   * - ``base``, ``claimed``, ``complete``, ``window_active``, ``head_offset``
+     - loop operation in t, new value in t + 1; ``advance`` in t, new value
+       in t + 2
+   * - ``base_claimed``, ``base_complete``
+     - the bits at ``base``, a cycle late; after ``advance`` in t they match
+       the new ``base`` in t + 2, so playout must not read them in t + 1
+   * - ``claim_done``, ``claim_granted``, ``claim_slot``
+     - claim taken in t, answer in t + 1; the earliest take is the cycle after
+       ``claim_valid`` rises
+   * - ``land_*``
+     - record in t, new slot in t + 2 or t + 3
+   * - ``fec_valid``, ``fec_row``, ``fec_snbase``
+     - entry written in t + 2 after its acceptance in t; valid in t + 2 after
+       its head leaves the landing queue in t
+   * - ``resync``
+     - sdi_up, cfg_enable or cfg_resync rising in t gives ``resync`` in t + 4;
+       a resynchronizing copy in the loop in t gives it in t + 3
+   * - ``ev_*``
+     - loop operation in t, pulse in t + 1
+   * - ``path_skew``
+     - duplicate in the loop in t, new value in t + 6
+   * - ``map_ret_*``, ``desc_ret_*``
+     - request in t, return in t + 4
 
 Sequence map, descriptor and arrival log SRAMs sit in the merge. Their read
 ports keep the store's timing: a request in cycle t returns in cycle t + 4
@@ -178,19 +354,27 @@ the members (row: SNBase + 0 to 9; column: SNBase + 0, 10, to 40). An entry
 whose last member is below ``base`` is retired (``retire_valid``). An entry is
 ready when every member lies in [base + 1, base + 127], exactly one member
 is not claimed and all others are complete. A free context then claims the
-missing member through the merge.
+missing member through the merge. Only ``claim_valid`` sees ``claim_done``
+in the same cycle. The grant is registered and starts a context in the next
+cycle, and no claim is raised while that start is on its way.
 
 A context with a granted claim marks the FEC slot in ``fec_in_use`` and the
-target slot in ``media_in_use`` at once, looks up the other members' slots
-through its map read port and marks them within 64 cycles of the grant. It
+target slot in ``media_in_use`` within three cycles of the grant, looks up
+the other members' slots through its map read port and marks them within 64
+cycles of the grant. It
 then rebuilds words 0 to 174 as the interface note defines, one tagged store
 read a cycle, repeating refused reads. Two 64-bit accumulators take
 alternate words, so the reads of one word overlap the returns of the last;
-one accumulator would cost 14 cycles a word. Each word is written through
-``rw_*``. After the last write is granted it pulses
-``complete_valid`` with the sequence number and target slot, clears its
-marks and counts ``ev_recovered``. ``resync`` cancels every context at once.
-Contexts share the write port in round-robin order.
+one accumulator would cost 14 cycles a word.
+
+Rebuilt words go to the store through one write port register, which the
+contexts share in round-robin order. The register takes a word only while it
+is empty and sends it as a one-cycle ``rw_valid`` in the cycle after the
+store shows ``rw_grant``, so the grant never reaches back into a context.
+A word that has gone out is written, as the store section explains. After its
+last word has gone out the context pulses ``complete_valid`` with the
+sequence number and target slot, clears its marks and counts
+``ev_recovered``. ``resync`` cancels every context at once.
 
 playout
 -------
@@ -222,7 +406,8 @@ clock_recovery
 
 Computes the loop of the interface note from the records of the reference
 path. ``sdi_up`` low (SDI side in reset) stops updates and, when it rises,
-the next copy takes a new reference; the integrator is kept.
+the next copy takes a new reference; the integrator is kept. ``sdi_up`` comes
+from a reset synchronizer and is registered before any logic uses it.
 
 ring_node and registers
 -----------------------

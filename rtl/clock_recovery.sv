@@ -42,6 +42,9 @@ module clock_recovery (
 
   // CONTROL
 
+  // sdi_up is a reset synchronizer output, so it is registered before it
+  // enters the data paths.
+  logic             sdi_up_q;
   logic             loop_run;
   logic             packet_seen;
   logic             integrator_enable;
@@ -55,7 +58,7 @@ module clock_recovery (
   logic             loop_active;
   logic             loop_clk;
 
-  assign loop_run          = cfg_enable & sdi_up;
+  assign loop_run          = cfg_enable & sdi_up_q;
   assign packet_seen       = loop_run & rec_valid[cfg_path] & ~rec_fec[cfg_path] & rec_frame_ok[cfg_path];
   assign integrator_enable = loop_run;
   assign loop_clear        = enable_q & ~cfg_enable;
@@ -66,13 +69,15 @@ module clock_recovery (
   // first copy after reset, enable or an SDI reset only becomes the reference.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sdi_up_q       <= 1'b0;
       step_0         <= 1'b0;
       step           <= '0;
       have_reference <= 1'b0;
       enable_q       <= 1'b0;
       freq_update    <= 1'b0;
     end else begin
-      step_0 <= packet_seen;
+      sdi_up_q <= sdi_up;
+      step_0   <= packet_seen;
       step   <= {step[STEPS-2:0], step_0 & have_reference} & {STEPS{loop_run}};
 
       if (!loop_run) begin

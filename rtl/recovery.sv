@@ -198,11 +198,14 @@ module recovery #(
     end
   end
 
-  // A context hands over a word only while the spare register is empty, so
+  // The port register takes a word only while it is empty, so the store's
   // rw_grant never reaches back into the contexts.
-  logic spare_valid_q;
+  logic                  write_clk;
+  logic                  port_full_q;
+  logic [INDEX_BITS-1:0] rw_context_q;
+  logic                  rw_last_q;
 
-  assign accept = write_any & ~spare_valid_q & ~resync;
+  assign accept = write_any & ~port_full_q;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -219,78 +222,48 @@ module recovery #(
   end
 
   // WRITE PORT
-  logic                  write_clk;
-  logic                  out_free;
-  logic [INDEX_BITS-1:0] rw_context_q;
-  logic                  rw_last_q;
-  logic [INDEX_BITS-1:0] spare_context_q;
-  logic                  spare_last_q;
-  logic [6:0]            spare_slot_q;
-  logic [7:0]            spare_word_q;
-  logic [63:0]           spare_data_q;
-
-  assign out_free = ~rw_valid | rw_grant;
-
   clock_gate u_write_gate (
     .clk         (clk),
-    .enable      ((accept | rw_grant) | ~rst_n),
+    .enable      ((accept) | ~rst_n),
     .test_enable (scan_en),
     .gclk        (write_clk)
   );
 
+  // A held word goes out as a one-cycle rw_valid in the cycle after the
+  // store shows rw_grant.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rw_valid      <= 1'b0;
-      spare_valid_q <= 1'b0;
+      rw_valid    <= 1'b0;
+      port_full_q <= 1'b0;
     end else if (resync) begin
-      rw_valid      <= 1'b0;
-      spare_valid_q <= 1'b0;
-    end else if (out_free) begin
-      rw_valid      <= spare_valid_q | accept;
-      spare_valid_q <= 1'b0;
-    end else if (accept) begin
-      spare_valid_q <= 1'b1;
+      rw_valid    <= 1'b0;
+      port_full_q <= 1'b0;
+    end else begin
+      rw_valid    <= port_full_q & rw_grant;
+      port_full_q <= port_full_q ? ~rw_grant : accept;
     end
   end
 
   always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rw_slot         <= '0;
-      rw_word         <= '0;
-      rw_data         <= '0;
-      rw_context_q    <= '0;
-      rw_last_q       <= 1'b0;
-      spare_slot_q    <= '0;
-      spare_word_q    <= '0;
-      spare_data_q    <= '0;
-      spare_context_q <= '0;
-      spare_last_q    <= 1'b0;
-    end else if (out_free) begin
-      if (spare_valid_q) begin
-        rw_slot      <= spare_slot_q;
-        rw_word      <= spare_word_q;
-        rw_data      <= spare_data_q;
-        rw_context_q <= spare_context_q;
-        rw_last_q    <= spare_last_q;
-      end else if (accept) begin
-        rw_slot      <= target_slot[write_pick];
-        rw_word      <= wr_word[write_pick];
-        rw_data      <= wr_data[write_pick];
-        rw_context_q <= write_pick;
-        rw_last_q    <= wr_last[write_pick];
-      end
-    end else if (accept) begin
-      spare_slot_q    <= target_slot[write_pick];
-      spare_word_q    <= wr_word[write_pick];
-      spare_data_q    <= wr_data[write_pick];
-      spare_context_q <= write_pick;
-      spare_last_q    <= wr_last[write_pick];
+      rw_slot      <= '0;
+      rw_word      <= '0;
+      rw_data      <= '0;
+      rw_context_q <= '0;
+      rw_last_q    <= 1'b0;
+    end else begin
+      rw_slot      <= target_slot[write_pick];
+      rw_word      <= wr_word[write_pick];
+      rw_data      <= wr_data[write_pick];
+      rw_context_q <= write_pick;
+      rw_last_q    <= wr_last[write_pick];
     end
   end
 
+  // A word handed to the store is written, so the last one ends the rebuild.
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      wr_done[c] = rw_valid & rw_grant & rw_last_q & (rw_context_q == INDEX_BITS'(c));
+      wr_done[c] = rw_valid & rw_last_q & (rw_context_q == INDEX_BITS'(c));
     end
   end
 
@@ -314,7 +287,7 @@ module recovery #(
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      done_take[c] = done_any & ~resync & (done_pick == INDEX_BITS'(c));
+      done_take[c] = done_any & (done_pick == INDEX_BITS'(c));
     end
   end
 

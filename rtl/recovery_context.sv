@@ -544,13 +544,14 @@ module recovery_context (
   end
 
   // COMPLETION
+  // Counts from the claim_done cycle, one before start, to the complete_valid cycle.
   logic [15:0] cycles_q;
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       cycles_q <= '0;
     end else if (start) begin
-      cycles_q <= 16'd2;
+      cycles_q <= 16'd3;
     end else if (cycles_q != 16'hFFFF) begin
       cycles_q <= cycles_q + 16'd1;
     end

@@ -314,30 +314,47 @@ module recovery_scheduler (
   end
 
   // CLAIM
+  // The claim fields follow the ready stage while no claim is held, so only
+  // claim_valid sees resync and claim_done. A grant starts a context one
+  // cycle later, and no claim is raised while that start is on its way.
   logic        raise;
+  logic        claim_clk;
+  logic        grant_q;
+  logic [6:0]  grant_slot_q;
   logic        claim_row_q;
   logic [15:0] claim_snbase_q;
   logic [4:0]  claim_fec_slot_q;
   logic [3:0]  claim_target_q;
 
-  assign raise = ready_q & ~claim_valid & context_free & ~resync;
+  assign raise = ready_q & ~claim_valid & ~grant_q & context_free & ~resync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      claim_valid      <= 1'b0;
+      claim_valid <= 1'b0;
+    end else if (resync) begin
+      claim_valid <= 1'b0;
+    end else if (claim_valid) begin
+      claim_valid <= ~claim_done;
+    end else begin
+      claim_valid <= raise;
+    end
+  end
+
+  clock_gate u_claim_gate (
+    .clk         (clk),
+    .enable      ((ready_q & ~claim_valid) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (claim_clk)
+  );
+
+  always_ff @(posedge claim_clk or negedge rst_n) begin
+    if (!rst_n) begin
       claim_seq        <= '0;
       claim_row_q      <= 1'b0;
       claim_snbase_q   <= '0;
       claim_fec_slot_q <= '0;
       claim_target_q   <= '0;
-    end else if (resync) begin
-      claim_valid <= 1'b0;
-    end else if (claim_valid) begin
-      if (claim_done) begin
-        claim_valid <= 1'b0;
-      end
-    end else if (raise) begin
-      claim_valid      <= 1'b1;
+    end else begin
       claim_seq        <= ready_snbase_q + {10'd0, ready_offset_q};
       claim_row_q      <= ready_row_q;
       claim_snbase_q   <= ready_snbase_q;
@@ -348,10 +365,21 @@ module recovery_scheduler (
 
   // GRANT
   // A claim_done in the resync cycle is ignored because the resync hands
-  // every slot back to the free masks, the granted one included.
-  assign start          = claim_valid & claim_done & claim_granted & ~resync;
+  // every slot back to the free masks, the granted one included. So is a
+  // grant still on its way to a context.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_q      <= 1'b0;
+      grant_slot_q <= '0;
+    end else begin
+      grant_q      <= claim_valid & claim_done & claim_granted & ~resync;
+      grant_slot_q <= claim_slot;
+    end
+  end
+
+  assign start          = grant_q & ~resync;
   assign start_seq      = claim_seq;
-  assign start_slot     = claim_slot;
+  assign start_slot     = grant_slot_q;
   assign start_fec_slot = claim_fec_slot_q;
   assign start_row      = claim_row_q;
   assign start_snbase   = claim_snbase_q;

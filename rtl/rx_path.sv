@@ -48,6 +48,50 @@ module rx_path (
   localparam logic [15:0] MEDIA_UDP_LEN   = 16'd1404;
   localparam logic [15:0] FEC_UDP_LEN     = 16'd1420;
 
+  // INPUT REGISTER
+  // The MAC signals are registered at the port before any logic, and the
+  // frame is parsed from these flops one cycle later.
+  logic        in_gclk;
+  logic        in_valid;
+  logic        in_ready;
+  logic [63:0] in_data;
+  logic [7:0]  in_keep;
+  logic        in_last;
+  logic        in_user;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_tready <= 1'b0;
+      in_ready <= 1'b0;
+      in_valid <= 1'b0;
+    end else begin
+      s_tready <= 1'b1;
+      in_ready <= s_tready;
+      in_valid <= s_tvalid;
+    end
+  end
+
+  clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      ((s_tvalid) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (in_gclk)
+  );
+
+  always_ff @(posedge in_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_data <= 64'd0;
+      in_keep <= 8'd0;
+      in_last <= 1'b0;
+      in_user <= 1'b0;
+    end else begin
+      in_data <= s_tdata;
+      in_keep <= s_tkeep;
+      in_last <= s_tlast;
+      in_user <= s_tuser;
+    end
+  end
+
   // BEAT
   logic        beat;
   logic        last;
@@ -56,20 +100,20 @@ module rx_path (
   logic [2:0]  last_byte;
   logic [7:0]  beat_index;      // position of the current beat in its frame
 
-  assign beat = s_tvalid & s_tready;
-  assign last = beat & s_tlast;
-  assign keep = s_tlast ? s_tkeep : 8'hff;
+  assign beat = in_valid & in_ready;
+  assign last = beat & in_last;
+  assign keep = in_last ? in_keep : 8'hff;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      data[8*i +: 8] = s_tdata[8*i +: 8] & {8{keep[i]}};
+      data[8*i +: 8] = in_data[8*i +: 8] & {8{keep[i]}};
     end
   end
 
   always_comb begin
     last_byte = 3'd0;
     for (int i = 1; i < 8; i++) begin
-      if (s_tkeep[i]) begin
+      if (in_keep[i]) begin
         last_byte = 3'(i);
       end
     end
@@ -77,17 +121,9 @@ module rx_path (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s_tready <= 1'b0;
-    end else begin
-      s_tready <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       beat_index <= 8'd0;
     end else if (beat) begin
-      if (s_tlast) begin
+      if (in_last) begin
         beat_index <= 8'd0;
       end else if (beat_index != 8'hff) begin
         beat_index <= beat_index + 8'd1;
@@ -175,11 +211,13 @@ module rx_path (
   logic        cut;
   logic [6:0]  frame_slot;
 
-  assign port         = {data[39:32], data[47:40]};
+  // A frame that ends before byte 38 is never accepted, so the port and the
+  // earlier header checks can skip the keep mask.
+  assign port         = {in_data[39:32], in_data[47:40]};
   assign port_media   = port == cfg_media_port;
   assign port_column  = port == cfg_media_port + 16'd2;
   assign port_row     = port == cfg_media_port + 16'd4;
-  assign reaches_slot = ~s_tlast | (last_byte >= 3'd6);
+  assign reaches_slot = ~in_last | (last_byte >= 3'd6);
   assign accept_now   = cfg_enable & eth_ok & proto_ok & reaches_slot
                       & (port_media | (cfg_fec_enable & (port_column | port_row)));
 
@@ -187,12 +225,14 @@ module rx_path (
   logic        word_beat;
   logic        short_beat;
   logic        primary;
+  logic        short_index;
+  logic [7:0]  word_index;
   logic [7:0]  primary_index;
   logic [63:0] primary_data;
   logic        first_word;
   logic        kind_fec;
   logic        kind_row;
-  logic [7:0]  last_word;
+  logic [7:0]  frame_last;
   logic        primary_cut;
   logic        has_tail;
   logic [7:0]  tail_index;
@@ -211,17 +251,22 @@ module rx_path (
   assign word_beat     = beat & accepted & (beat_index >= 8'd5);
   assign short_beat    = last & (beat_index == 8'd4) & accept_now;
   assign primary       = word_beat | short_beat;
-  assign primary_index = short_beat ? 8'd0 : beat_index - 8'd5;
-  assign primary_data  = short_beat ? {48'd0, data[63:48]} : {data[47:0], hold};
   assign first_word    = short_beat | (word_beat & (beat_index == 8'd5));
+
+  // The word datapath selects on the beat position alone. A word leaves on
+  // beat 4 only for a short frame, and word 0 is never cut.
+  assign short_index   = beat_index == 8'd4;
+  assign word_index    = beat_index - 8'd5;
+  assign primary_index = short_index ? 8'd0 : word_index;
+  assign primary_data  = short_index ? {48'd0, data[63:48]} : {data[47:0], hold};
 
   assign kind_fec    = short_beat ? ~port_media : frame_fec;
   assign kind_row    = short_beat ? (~port_media & port_row) : frame_row;
-  assign last_word   = kind_fec ? FEC_LAST_WORD : MEDIA_LAST_WORD;
-  assign primary_cut = primary_index > last_word;
-  assign has_tail    = word_beat & s_tlast & (last_byte >= 3'd6);
+  assign frame_last  = frame_fec ? FEC_LAST_WORD : MEDIA_LAST_WORD;
+  assign primary_cut = ~short_index & (word_index > frame_last);
+  assign has_tail    = word_beat & in_last & (last_byte >= 3'd6);
   assign tail_index  = beat_index - 8'd4;
-  assign tail_cut    = tail_index > last_word;
+  assign tail_cut    = tail_index > frame_last;
 
   // The merge replaces the landing slot of a record's kind by the fourth cycle
   // after rec_valid. Only a frame that ends on beat 4 can sample its slot
@@ -246,10 +291,10 @@ module rx_path (
       frame_slot    <= 7'd0;
     end else if (beat) begin
       if (beat_index == 8'd1) begin
-        eth_ok <= (data[39:32] == 8'h08) & (data[47:40] == 8'h00) & (data[55:48] == 8'h45);
+        eth_ok <= (in_data[39:32] == 8'h08) & (in_data[47:40] == 8'h00) & (in_data[55:48] == 8'h45);
       end
       if (beat_index == 8'd2) begin
-        proto_ok <= data[63:56] == 8'd17;
+        proto_ok <= in_data[63:56] == 8'd17;
       end
       if (beat_index == 8'd4) begin
         frame_fec <= ~port_media;
@@ -261,7 +306,7 @@ module rx_path (
       if (primary & primary_cut) begin
         cut <= 1'b1;
       end
-      if (s_tlast) begin
+      if (in_last) begin
         accepted <= 1'b0;
         writing  <= 1'b0;
         cut      <= 1'b0;
@@ -358,22 +403,21 @@ module rx_path (
     end
   end
 
+  // Word and data follow every beat, and wr_valid and wr_mark tell when
+  // they count, so the wide registers need no load enable.
   always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_fec  <= 1'b0;
       wr_slot <= 7'd0;
       wr_word <= 8'd0;
       wr_data <= 64'd0;
-    end else if (primary & writing_now) begin
-      wr_word <= primary_index;
-      wr_data <= primary_data;
-      if (first_word) begin
+    end else begin
+      wr_word <= tail_pending ? tail_word : primary_index;
+      wr_data <= tail_pending ? {48'd0, hold} : primary_data;
+      if (primary & writing_now & first_word) begin
         wr_fec  <= kind_fec;
         wr_slot <= land_slot_now;
       end
-    end else if (tail_pending) begin
-      wr_word <= tail_word;
-      wr_data <= {48'd0, hold};
     end
   end
 
@@ -387,7 +431,7 @@ module rx_path (
 
   assign length_ok_now = length_target == {6'd0, beat_index, last_byte};
   assign cut_now       = cut | (primary & primary_cut) | (has_tail & tail_cut);
-  assign frame_ok_now  = ~s_tuser & length_ok_now & ~cut_now;
+  assign frame_ok_now  = ~in_user & length_ok_now & ~cut_now;
   assign udp_ok_now    = udp_length_next == (kind_fec ? FEC_UDP_LEN : MEDIA_UDP_LEN);
   assign header_ok_now = udp_ok_now & rtp_ok_next & (kind_fec ? fec_fields_ok_next : format_ok_next);
 

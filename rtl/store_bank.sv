@@ -6,26 +6,27 @@ module store_bank #(
   input  logic                     rst_n,
   input  logic                     scan_en,
 
-  input  logic [1:0]               path_request,
+  input  logic [1:0]               path_request,   // registered queue heads
   input  logic                     path_b_first,   // path B holds more entries than A
   input  logic [1:0][10:0]         path_row,
   input  logic [1:0][63:0]         path_data,
   output logic [1:0]               path_grant,
 
-  input  logic                     write_request,
+  input  logic                     write_request,  // registered recovery queue head
   input  logic [10:0]              write_row,
   input  logic [63:0]              write_data,
   output logic                     write_grant,
 
   input  logic [READERS-1:0]       read_request,
   input  logic [READERS-1:0][10:0] read_row,
-  output logic [READERS-1:0]       read_grant,
 
+  output logic [READERS-1:0]       read_taken,     // dout belongs to this reader
   output logic [63:0]              dout
 );
 
   logic               path_busy;
   logic               read_open;
+  logic [READERS-1:0] read_grant;
   logic [READERS-1:0] read_mask;       // readers after the last one served
   logic [READERS-1:0] read_upper;
   logic [READERS-1:0] read_pick;
@@ -47,6 +48,8 @@ module store_bank #(
   logic [63:0]        sram_rdata;
 
   // ARBITER
+  // The queue heads and the recovery head are flops, and the queues work out
+  // the same write grants for their own pops, so no grant travels back.
   assign path_grant[0] = path_request[0] & ~(path_request[1] & path_b_first);
   assign path_grant[1] = path_request[1] & ~(path_request[0] & ~path_b_first);
   assign path_busy     = |path_request;
@@ -164,6 +167,19 @@ module store_bank #(
     else
       dout <= sram_rdata;
   end
+
+  // READ OWNER
+  // The granted reader follows its word down to the output register.
+  logic [2:0][READERS-1:0] owner;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      owner <= '0;
+    else
+      owner <= {owner[1:0], read_grant};
+  end
+
+  assign read_taken = owner[2];
 
   // CHECKS
   logic [READERS+2:0] grants;

@@ -1,6 +1,7 @@
-// Eight-entry write queue of one receive path.
+// Write queue with its oldest entry held in a head register.
 module store_fifo #(
-  parameter int WIDTH = 86
+  parameter int WIDTH = 86,
+  parameter int DEPTH = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -10,29 +11,41 @@ module store_fifo #(
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head,
-  output logic [3:0]       level
+  output logic [3:0]       level,        // entries held, head included
+  output logic [3:0]       level_next
 );
 
-  localparam int DEPTH = 8;
+  localparam int SPARE = DEPTH - 1;      // entries behind the head
 
-  logic [2:0]                  write_pointer;
-  logic [2:0]                  read_pointer;
-  logic [DEPTH-1:0]            entry_load;
-  logic [DEPTH-1:0]            entry_gclk;
-  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic                        head_load;
+  logic                        from_spare;
+  logic                        bypass;
+  logic                        spare_write;
+  logic [SPARE-1:0]            write_select;
+  logic [SPARE-1:0]            read_select;
+  logic [SPARE-1:0]            entry_gclk;
+  logic [SPARE-1:0][WIDTH-1:0] entry;
+  logic [WIDTH-1:0]            spare_head;
+  logic                        head_gclk;
 
-  // STORAGE
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    assign entry_load[i] = push & (write_pointer == 3'(i));
+  // The head is empty exactly when the queue is, so the spare entries are
+  // in use only while the level is above one.
+  assign head_load   = pop | ~head_valid;
+  assign from_spare  = head_load & (level > 4'd1);
+  assign bypass      = head_load & (level <= 4'd1) & push;
+  assign spare_write = push & ~bypass;
+  assign level_next  = level + {3'd0, push} - {3'd0, pop};
+
+  // SPARE ENTRIES
+  for (genvar i = 0; i < SPARE; i++) begin : g_entry
+    logic [WIDTH-1:0] value;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      ((entry_load[i]) | ~rst_n),
+      .enable      ((spare_write & write_select[i]) | ~rst_n),
       .test_enable (scan_en),
       .gclk        (entry_gclk[i])
     );
-
-    logic [WIDTH-1:0] value;
 
     always_ff @(posedge entry_gclk[i] or negedge rst_n) begin
       if (!rst_n)
@@ -44,29 +57,48 @@ module store_fifo #(
     assign entry[i] = value;
   end
 
-  assign head       = entry[read_pointer];
-  assign head_valid = level != 4'd0;
+  always_comb begin
+    spare_head = '0;
+    for (int i = 0; i < SPARE; i++)
+      spare_head = spare_head | ({WIDTH{read_select[i]}} & entry[i]);
+  end
+
+  // HEAD
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      ((from_spare | bypass) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (head_gclk)
+  );
+
+  always_ff @(posedge head_gclk or negedge rst_n) begin
+    if (!rst_n)
+      head <= '0;
+    else
+      head <= from_spare ? spare_head : push_entry;
+  end
 
   // POINTERS
+  // One-hot pointers rotate over any depth and select without a decoder.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      level         <= '0;
+      write_select <= SPARE'(1);
+      read_select  <= SPARE'(1);
+      level        <= '0;
+      head_valid   <= 1'b0;
     end else begin
-      if (push)
-        write_pointer <= write_pointer + 3'd1;
-      if (pop)
-        read_pointer <= read_pointer + 3'd1;
-      if (push && !pop)
-        level <= level + 4'd1;
-      else if (pop && !push)
-        level <= level - 4'd1;
+      if (spare_write)
+        write_select <= {write_select[SPARE-2:0], write_select[SPARE-1]};
+      if (from_spare)
+        read_select <= {read_select[SPARE-2:0], read_select[SPARE-1]};
+      level      <= level_next;
+      head_valid <= level_next != 4'd0;
     end
   end
 
   // CHECKS
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && level == 4'(DEPTH)));
   no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  head_held: assert property (@(posedge clk) disable iff (!rst_n) head_valid == (level != 4'd0));
 
 endmodule
