@@ -161,23 +161,25 @@ a tie), a landed claim of A, of B, recovery's ``complete`` and recovery's
 ``complete``, indexed by ``seq[6:0]`` over the window [base, base + 127].
 
 The sequence number of the next operation is chosen a cycle ahead into a
-register, so the window test starts from flops. The claim loop (``base`` and
-``claimed`` through the window test back to ``claimed``) is the only state
-that is decided and updated in the same cycle. Everything the loop decides
-for the slot pool, the FEC table and the SRAM tables is registered on the way
-and applied a cycle later, from registers that sit with the state they
-change.
+register, so the window test starts from flops. The loop's own registers
+(the bitmaps, ``base``, ``head_offset``, the operand, the record registers
+and the landing queues) are decided and updated in the same cycle, and the
+claim loop (``base`` and ``claimed`` through the window test back to
+``claimed``) is the longest of these paths. Everything the loop decides for
+the slot pool, the FEC table and the SRAM tables is registered on the way and
+applied a cycle later, from registers that sit with the state they change.
 
 - A received media copy that claims sets ``claimed``, writes the sequence map
   entry ``{1, seq[15:8], slot}`` at ``seq[7:0]``, the descriptor
   ``{13'b0, header_ok, origin[1:0], seq}`` (origin 0 A, 1 B, 2 recovered) at
-  the slot number, and the arrival log ``{path, time[30:0]}`` at
+  the slot number, and the arrival log ``{path, 0, time[29:0]}`` at
   ``seq[7:0]``. ``complete`` follows on its ``rec_landed``.
 - A duplicate reads the arrival log and gives a path skew sample 6 cycles
   after its loop operation.
 - ``claim_valid``/``claim_seq`` is held until the one-cycle ``claim_done``.
   A grant sets ``claimed`` only, takes a free slot as ``claim_slot`` and
-  writes the map and descriptor. A refusal (seq outside [base + 1,
+  writes the map, the descriptor and the log entry ``{0, 1, 0}``, so that a
+  later copy gives no skew sample. A refusal (seq outside [base + 1,
   base + 127], already claimed, no free slot, or window inactive) leaves all
   unchanged.
 - ``complete_valid`` sets ``complete`` when the sequence number is still in
@@ -235,8 +237,9 @@ same slot.
      - cause
      - cycle
    * - free to landing
-     - a path without a landing slot, or a record of that kind
-     - record + 1, or + 2 after a pop or grant in the record's cycle
+     - a record of that kind, or a path still without a landing slot
+     - record + 1, or + 2 after a pop or grant in the record's cycle;
+       otherwise once a candidate is found
    * - landing to held
      - the record
      - record + 1
@@ -288,19 +291,19 @@ loads its own copy of it the next cycle, in which the resync is applied. The
 copies carry the keep attribute, so that synthesis does not merge them and
 the clear fans out from each group and not from the loop.
 
-- The loop takes no operation in the decision cycle, except an advance, and
-  none in the applied cycle.
+- The loop takes no operation while ``resync_decided`` is high, except an
+  advance, and none in the applied cycle.
 - The applied cycle clears both bitmaps, the window, the FEC table and the
   completion queue, marks every landing queue entry as given up, and returns
   every bound, played, table and retired slot to the free masks. Landing and
   held slots stay, so a given up copy frees its slot on its ``rec_landed``.
 - ``resync`` and ``ev_resync`` pulse in the cycle after. Recovery cancels its
-  contexts and playout restarts on ``resync``. Advances from the decision
-  cycle to the cycle of ``resync`` are dropped, and so are completions in the
-  cycle of ``resync``.
-- A copy that resynchronizes is not taken in its decision cycle. It waits in
-  its record register through the resync and then opens the new window as
-  the first copy.
+  contexts and playout restarts on ``resync``. Advances from the cycle of
+  ``resync_decided`` to the cycle of ``resync`` are dropped, and so are
+  completions in the cycle of ``resync``.
+- A copy that resynchronizes is not taken by the loop operation that decides
+  the resync. It waits in its record register through the resync and then
+  opens the new window as the first copy.
 
 Registered inputs and outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

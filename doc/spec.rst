@@ -103,6 +103,18 @@ ratio 4 to 11, so the phase error per packet is 4 dT - 11 dts in units of
 1/297 MHz. Arrival times come from a counter on the SDI clock, so the loop
 sees the SDI clock that it steers.
 
+Context count
+-------------
+
+The first synthesis at full size, with two contexts, gave 46,629 cells
+(817,456 um2) without the buffers that ABC inserts, and 93,743 with them,
+of which 10,040 were flops. One context costs about 2,900 cells. Every
+choice from one to four contexts lies above the planned 31,000 cells, so we
+set ``CONTEXTS`` to 1, the nearest. One context keeps a row rebuild at about
+2,040 cycles (workload run), and rebuilds wait for one another, so a matrix
+with several losses is rebuilt in turn. The testbench's stress runs still
+rebuild every packet that the model marks recoverable in time.
+
 Clocks, resets and test
 -----------------------
 

@@ -100,27 +100,76 @@ module merge #(
   end
 
   // RESYNC REQUESTS
-  // The previous values reset to 1, so that leaving reset is not taken as a rising edge.
+  // sdi_up comes from a reset synchronizer and the configuration from another
+  // unit, so both are registered before the edges are taken. The registers
+  // reset to 1, so that leaving reset is not taken as a rising edge.
+  logic sdi_up_q;
   logic sdi_up_prev;
+  logic enable_q;
   logic enable_prev;
-  logic resync_command_prev;
-  logic resync_pending;
+  logic command_q;
+  logic command_prev;
   logic resync_request;
-  logic op_resync;
-
-  assign resync_request = (sdi_up & ~sdi_up_prev) | (cfg_enable & ~enable_prev) | (cfg_resync & ~resync_command_prev);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sdi_up_prev         <= 1'b1;
-      enable_prev         <= 1'b1;
-      resync_command_prev <= 1'b1;
-      resync_pending      <= 1'b0;
+      sdi_up_q     <= 1'b1;
+      sdi_up_prev  <= 1'b1;
+      enable_q     <= 1'b1;
+      enable_prev  <= 1'b1;
+      command_q    <= 1'b1;
+      command_prev <= 1'b1;
     end else begin
-      sdi_up_prev         <= sdi_up;
-      enable_prev         <= cfg_enable;
-      resync_command_prev <= cfg_resync;
-      resync_pending      <= resync_request | (resync_pending & ~op_resync);
+      sdi_up_q     <= sdi_up;
+      sdi_up_prev  <= sdi_up_q;
+      enable_q     <= cfg_enable;
+      enable_prev  <= enable_q;
+      command_q    <= cfg_resync;
+      command_prev <= command_q;
+    end
+  end
+
+  assign resync_request = (sdi_up_q & ~sdi_up_prev) | (enable_q & ~enable_prev) | (command_q & ~command_prev);
+
+  // RESYNC FENCE
+  // A resync is decided in one cycle and applied in the next, from a copy of
+  // the decision in every register group. The loop takes no operation in
+  // either cycle, except an advance in the first. resync follows a cycle later.
+  logic record_resync;
+  logic resync_decided;
+  logic resync_apply;
+  logic fence;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resync_decided <= 1'b0;
+    end else begin
+      resync_decided <= resync_request | record_resync;
+    end
+  end
+
+  // Keep stops synthesis from merging this copy with the units' copies.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resync_apply <= 1'b0;
+    end else begin
+      resync_apply <= resync_decided;
+    end
+  end
+
+  assign fence = resync_decided | resync_apply;
+
+  // ADVANCE
+  // Registered on entry. Advances that meet a resync are dropped, because
+  // playout restarts on it.
+  logic advance_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance_q <= 1'b0;
+    end else begin
+      advance_q <= advance & ~resync_apply & ~resync;
     end
   end
 
@@ -132,20 +181,27 @@ module merge #(
   logic [1:0]        wait_header_ok;
   logic [1:0][15:0]  wait_seq;
   logic [1:0][15:0]  wait_last;      // last protected sequence number of an FEC record
-  logic [1:0][3:0]   wait_age;       // cycles since the record arrived, saturating
+  logic [1:0][29:0]  wait_time;      // arrival, the cycle of rec_valid
   logic [1:0]        wait_slot_valid;
   logic [1:0][6:0]   wait_slot;      // landing slot the copy was written to
   logic [1:0]        take;
 
   logic [1:0]        wait_valid_next;
+  logic [1:0]        wait_ahead;     // waiting next cycle unless the record resynchronizes
+  logic [1:0]        take_ahead;
   logic              b_first;        // B's waiting record arrived before A's
   logic              b_first_next;
+  logic              b_first_ahead;
   logic              record_path;    // path of the record the loop takes next
   logic              record_path_next;
 
+  // The look-ahead assumes that a record in the loop is taken. A record that
+  // resynchronizes stays, and the two fence cycles that follow select it again.
   assign wait_valid_next  = rec_valid | (wait_valid & ~take);
+  assign wait_ahead       = rec_valid | (wait_valid & ~take_ahead);
   assign b_first_next     = wait_valid[1] & ~take[1] & (rec_valid[0] | b_first);
-  assign record_path_next = wait_valid_next[1] & (~wait_valid_next[0] | b_first_next);
+  assign b_first_ahead    = wait_valid[1] & ~take_ahead[1] & (rec_valid[0] | b_first);
+  assign record_path_next = wait_ahead[1] & (~wait_ahead[0] | b_first_ahead);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -167,6 +223,7 @@ module merge #(
     logic        header_ok;
     logic [15:0] seq;
     logic [15:0] last;
+    logic [29:0] arrival;
     logic        slot_valid;
     logic [6:0]  slot;
 
@@ -179,50 +236,37 @@ module merge #(
 
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
-        fec       <= 1'b0;
-        row       <= 1'b0;
-        frame_ok  <= 1'b0;
-        header_ok <= 1'b0;
-        seq       <= '0;
+        fec        <= 1'b0;
+        row        <= 1'b0;
+        frame_ok   <= 1'b0;
+        header_ok  <= 1'b0;
+        seq        <= '0;
         last       <= '0;
+        arrival    <= '0;
         slot_valid <= 1'b0;
         slot       <= '0;
       end else begin
-        fec       <= rec_fec[path];
-        row       <= rec_row[path];
-        frame_ok  <= rec_frame_ok[path];
-        header_ok <= rec_header_ok[path];
-        seq       <= rec_seq[path];
+        fec        <= rec_fec[path];
+        row        <= rec_row[path];
+        frame_ok   <= rec_frame_ok[path];
+        header_ok  <= rec_header_ok[path];
+        seq        <= rec_seq[path];
         last       <= rec_seq[path] + (rec_row[path] ? 16'd9 : 16'd40);
+        arrival    <= now;
         slot_valid <= rec_fec[path] ? land_fec_valid[path] : land_media_valid[path];
         slot       <= rec_fec[path] ? {2'd0, land_fec_slot[path]} : land_media_slot[path];
       end
     end
 
-    assign wait_fec[path]       = fec;
-    assign wait_row[path]       = row;
-    assign wait_frame_ok[path]  = frame_ok;
-    assign wait_header_ok[path] = header_ok;
-    assign wait_seq[path]       = seq;
+    assign wait_fec[path]        = fec;
+    assign wait_row[path]        = row;
+    assign wait_frame_ok[path]   = frame_ok;
+    assign wait_header_ok[path]  = header_ok;
+    assign wait_seq[path]        = seq;
+    assign wait_last[path]       = last;
+    assign wait_time[path]       = arrival;
     assign wait_slot_valid[path] = slot_valid;
     assign wait_slot[path]       = slot;
-    assign wait_last[path]      = last;
-  end
-
-  // The age starts at 1 in the first cycle a record waits, so that now minus
-  // the age is the cycle of its rec_valid.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wait_age <= '0;
-    end else begin
-      for (int path = 0; path < 2; path++) begin
-        if (rec_valid[path]) begin
-          wait_age[path] <= 4'd1;
-        end else if (wait_valid[path] && wait_age[path] != 4'hF) begin
-          wait_age[path] <= wait_age[path] + 4'd1;
-        end
-      end
-    end
   end
 
   // COMPLETION QUEUE
@@ -235,7 +279,6 @@ module merge #(
   logic                    queue_push;
   logic                    queue_ahead;    // head next cycle, leaving out a resync flush
   logic                    op_complete;
-  logic                    resync_now;
 
   // Completions of rebuilds cancelled by a resync are dropped with the queue.
   assign queue_push = complete_valid & ~resync;
@@ -267,7 +310,7 @@ module merge #(
 
     queue_ahead = queue_valid_next[0];
 
-    if (resync_now) begin
+    if (resync_apply) begin
       queue_valid_next = '0;
     end
   end
@@ -289,19 +332,18 @@ module merge #(
   // store. Only then is a claimed packet marked complete or a dropped copy's
   // slot handed back.
   logic              take_keep;
-  logic [1:0]        landed_pop;
-  logic [1:0]        landed_ready;
-  logic [1:0]        landed_slot_valid;
-  logic [1:0]        landed_fec;
-  logic [1:0]        landed_keep;
-  logic [1:0]        landed_cancelled;
+  logic [1:0]        op_landed;
+  logic [1:0]        landed_loop;       // head is a claimed media copy for the loop
   logic [1:0][6:0]   landed_slot;
   logic [1:0][15:0]  landed_seq;
   logic [1:0]        landed_next_loop;
   logic [1:0][15:0]  landed_next_seq;
+  logic [1:0]        landed_drop;
+  logic [1:0]        landed_drop_fec;
+  logic [1:0][6:0]   landed_drop_slot;
+  logic [1:0]        landed_fec_land;
+  logic [1:0][4:0]   landed_fec_slot;
   logic [1:0]        claims_waiting;
-  logic [1:0]        landed_loop;       // head is a claimed media copy for the loop
-  logic [1:0]        op_landed;
   logic [15:0]       record_seq;
   logic [6:0]        record_slot;
   logic              record_slot_valid;
@@ -321,38 +363,20 @@ module merge #(
       .push_slot       (record_slot),
       .push_seq        (record_seq),
       .landed          (rec_landed[path]),
-      .cancel          (resync_now),
-      .pop             (landed_pop[path]),
-      .head_ready      (landed_ready[path]),
-      .head_slot_valid (landed_slot_valid[path]),
-      .head_fec        (landed_fec[path]),
-      .head_keep       (landed_keep[path]),
-      .head_cancelled  (landed_cancelled[path]),
+      .resync_decided  (resync_decided),
+      .loop_pop        (op_landed[path]),
+      .head_loop       (landed_loop[path]),
       .head_slot       (landed_slot[path]),
       .head_seq        (landed_seq[path]),
       .next_loop       (landed_next_loop[path]),
       .next_seq        (landed_next_seq[path]),
+      .drop_valid      (landed_drop[path]),
+      .drop_fec        (landed_drop_fec[path]),
+      .drop_slot       (landed_drop_slot[path]),
+      .fec_land_valid  (landed_fec_land[path]),
+      .fec_land_slot   (landed_fec_slot[path]),
       .claims_waiting  (claims_waiting[path])
     );
-  end
-
-  // Heads that need no loop operation leave at once. An accepted FEC datagram
-  // becomes visible to recovery, anything else gives its slot back. In a
-  // resync cycle the FEC table is cleared, so an accepted head is dropped too.
-  logic [1:0]      landed_direct;
-  logic [1:0]      landed_fec_land;
-  logic [1:0]      landed_drop;
-  logic [1:0][4:0] landed_fec_slot;
-
-  for (genvar path = 0; path < 2; path++) begin : g_landed
-    assign landed_loop[path]     = landed_ready[path] & landed_slot_valid[path] & ~landed_fec[path]
-                                   & landed_keep[path] & ~landed_cancelled[path];
-    assign landed_direct[path]   = landed_ready[path] & ~landed_loop[path];
-    assign landed_fec_land[path] = landed_direct[path] & landed_slot_valid[path] & landed_fec[path]
-                                   & landed_keep[path] & ~landed_cancelled[path] & ~resync_now;
-    assign landed_drop[path]     = landed_direct[path] & landed_slot_valid[path] & ~landed_fec_land[path];
-    assign landed_fec_slot[path] = landed_slot[path][4:0];
-    assign landed_pop[path]      = landed_direct[path] | op_landed[path];
   end
 
   // SLOT POOL
@@ -361,8 +385,7 @@ module merge #(
   logic [6:0] pool_claim_slot;
   logic       media_unbound;
   logic       grant;
-  logic       finish_valid;
-  logic       finish_record;
+  logic       op_finish;
   logic [6:0] finish_slot;
   logic       completion_set;
 
@@ -372,19 +395,19 @@ module merge #(
     .rec_valid        (rec_valid),
     .rec_fec          (rec_fec),
     .drop_valid       (landed_drop),
-    .drop_fec         (landed_fec),
-    .drop_slot        (landed_slot),
+    .drop_fec         (landed_drop_fec),
+    .drop_slot        (landed_drop_slot),
     .fec_land_valid   (landed_fec_land),
     .fec_land_slot    (landed_fec_slot),
-    .finish_valid     (finish_valid),
-    .finish_record    (finish_record),
+    .finish_valid     (op_finish),
+    .finish_record    (|op_landed),
     .finish_keep      (completion_set),
     .finish_slot      (finish_slot),
     .claim_pop        (grant),
-    .resync           (resync_now),
-    .release_valid    (release_valid & ~resync),
+    .resync_decided   (resync_decided),
+    .release_valid    (release_valid),
     .release_slot     (release_slot),
-    .retire_valid     (retire_valid & ~resync),
+    .retire_valid     (retire_valid),
     .retire_slot      (retire_slot),
     .fec_bound        (fec_valid),
     .media_in_use     (media_in_use),
@@ -404,63 +427,67 @@ module merge #(
   logic       operand_queue;
 
   // LOOP OPERATION
-  // One operation a cycle: advance, resync, the older record (A on a tie),
+  // One operation a cycle: the resync, advance, the older record (A on a tie),
   // a landed claim of A, of B, a rebuild completion, a claim.
   logic op_advance;
   logic op_record;
   logic op_claim;
-  logic op_finish;
   logic loop_open;
   logic loop_any;
   logic wait_any;
   logic landed_any;
+  logic record_taken;
+  logic media_resync;
 
   assign wait_any     = |wait_valid;
   assign landed_any   = |landed_loop;
-  assign op_advance   = advance & ~resync;
-  assign loop_open    = ~op_advance & ~resync_pending;
-  assign op_resync    = ~op_advance & resync_pending;
+  assign op_advance   = advance_q & ~resync_apply;
+  assign loop_open    = ~op_advance & ~fence;
   assign op_record    = loop_open & wait_any;
   assign op_landed[0] = loop_open & ~wait_any & landed_loop[0] & operand_landed[0];
   assign op_landed[1] = loop_open & ~wait_any & ~landed_loop[0] & landed_loop[1] & operand_landed[1];
   assign op_complete  = loop_open & ~wait_any & ~landed_any & queue_valid[0] & operand_queue;
-  assign op_claim     = loop_open & ~wait_any & ~landed_any & ~queue_valid[0] & claim_valid & ~claim_done & ~resync
-                        & ~claim_block & operand_claim;
+  assign op_claim     = loop_open & ~wait_any & ~landed_any & ~queue_valid[0] & operand_claim & ~claim_done & ~resync
+                        & ~claim_block;
   assign op_finish    = (|op_landed) | op_complete;
-  assign loop_any     = op_advance | op_resync | op_record | op_finish | op_claim;
+  assign loop_any     = op_advance | resync_apply | op_record | op_finish | op_claim;
 
-  assign take[0] = op_record & ~record_path;
-  assign take[1] = op_record & record_path;
+  // A record that resynchronizes is left waiting. It is taken after the
+  // resync, as the first copy of the new window.
+  assign record_resync = op_record & media_resync;
+  assign record_taken  = op_record & ~media_resync;
+  assign take[0]       = record_taken & ~record_path;
+  assign take[1]       = record_taken & record_path;
+  assign take_ahead[0] = op_record & ~record_path;
+  assign take_ahead[1] = op_record & record_path;
 
-  assign finish_valid  = op_finish;
-  assign finish_record = |op_landed;
-  assign finish_slot   = op_landed[0] ? landed_slot[0] : (op_landed[1] ? landed_slot[1] : queue_slot[0]);
+  assign finish_slot = op_landed[0] ? landed_slot[0] : (op_landed[1] ? landed_slot[1] : queue_slot[0]);
 
   // OPERANDS
   logic        record_row;
   logic        record_frame_ok;
   logic        record_header_ok;
   logic [15:0] record_last;
-  logic [3:0]  record_age;
   logic [29:0] record_time;
   logic [15:0] loop_seq;
 
-  assign record_fec       = wait_fec[record_path];
-  assign record_row       = wait_row[record_path];
-  assign record_frame_ok  = wait_frame_ok[record_path] & wait_slot_valid[record_path];
-  assign record_header_ok = wait_header_ok[record_path];
-  assign record_seq       = wait_seq[record_path];
-  assign record_last      = wait_last[record_path];
-  assign record_age       = wait_age[record_path];
-  assign record_time      = now - 30'(record_age);
-  assign record_slot      = wait_slot[record_path];
+  assign record_fec        = wait_fec[record_path];
+  assign record_row        = wait_row[record_path];
+  assign record_frame_ok   = wait_frame_ok[record_path] & wait_slot_valid[record_path];
+  assign record_header_ok  = wait_header_ok[record_path];
+  assign record_seq        = wait_seq[record_path];
+  assign record_last       = wait_last[record_path];
+  assign record_time       = wait_time[record_path];
+  assign record_slot       = wait_slot[record_path];
   assign record_slot_valid = wait_slot_valid[record_path];
 
   // LOOP OPERAND
   // The sequence number of the next operation is selected a cycle ahead, so
   // the window test starts from flops. A record is always chosen exactly. The
   // other sources are chosen from a look-ahead and flagged, and an operation
-  // runs only when its flag says that the operand is its own.
+  // runs only when its flag says that the operand is its own. A claim is
+  // judged from its flag alone, because claim_valid stays up until claim_done
+  // and falls only after a resync.
   logic [15:0] operand_seq;
   logic [15:0] operand_seq_next;
   logic        operand_claim_next;
@@ -475,10 +502,10 @@ module merge #(
 
   always_comb begin
     operand_seq_next    = claim_seq;
-    operand_claim_next  = claim_valid & ~claim_done;
+    operand_claim_next  = claim_valid & ~claim_done & ~resync;
     operand_landed_next = 2'b00;
     operand_queue_next  = 1'b0;
-    if (|wait_valid_next) begin
+    if (|wait_ahead) begin
       operand_seq_next   = record_seq_next;
       operand_claim_next = 1'b0;
     end else if (landed_next_loop[0]) begin
@@ -546,12 +573,10 @@ module merge #(
   logic [7:0] beyond_count;
   logic       media_ok;
   logic       media_open;
-  logic       media_claim_new;
   logic       media_claim;
   logic       media_duplicate;
   logic       media_late;
   logic       media_beyond;
-  logic       media_resync;
   logic       media_drop_beyond;
   logic       new_base;
 
@@ -559,15 +584,14 @@ module merge #(
 
   assign media_ok          = ~record_fec & record_frame_ok;
   assign media_open        = media_ok & ~window_active;
-  assign media_claim_new   = media_ok & window_active & in_window & ~seq_claimed;
+  assign media_claim       = media_open | (media_ok & window_active & in_window & ~seq_claimed);
   assign media_duplicate   = media_ok & window_active & in_window & seq_claimed;
   assign media_late        = media_ok & window_active & below;
   assign media_beyond      = media_ok & window_active & beyond;
   assign media_resync      = media_beyond & ((beyond_next >= {1'b0, cfg_resync_count})
                                              | (media_unbound & ~|claims_waiting));
   assign media_drop_beyond = media_beyond & ~media_resync;
-  assign media_claim       = media_open | media_claim_new | media_resync;
-  assign new_base          = op_record & (media_open | media_resync);
+  assign new_base          = op_record & media_open;
 
   // FEC RECORD
   logic fec_match;
@@ -579,8 +603,8 @@ module merge #(
   assign take_keep = media_claim | fec_accept;
 
   // RECOVERY CLAIM AND COMPLETION
-  assign grant            = op_claim & window_active & in_window & (offset != 7'd0) & ~seq_claimed & claim_free;
-  assign completion_set   = window_active & in_window & seq_claimed;
+  assign grant          = op_claim & window_active & in_window & (offset != 7'd0) & ~seq_claimed & claim_free;
+  assign completion_set = window_active & in_window & seq_claimed;
 
   // LOOP STATE
   logic         set_claimed;
@@ -590,8 +614,7 @@ module merge #(
   logic [127:0] clear_mask;
   logic         loop_clk;
 
-  assign resync_now   = op_resync | (op_record & media_resync);
-  assign clear_all    = op_resync | new_base;
+  assign clear_all    = resync_apply | new_base;
   assign set_claimed  = (op_record & media_claim) | grant;
   assign set_complete = op_finish & completion_set;
   assign set_mask     = window_bit(loop_seq[6:0]);
@@ -622,7 +645,7 @@ module merge #(
         base_high_next <= loop_seq[15:7] + 9'd1;
       end
 
-      if (op_resync) begin
+      if (resync_apply) begin
         window_active <= 1'b0;
       end else if (new_base) begin
         window_active <= 1'b1;
@@ -644,7 +667,7 @@ module merge #(
         head_offset <= offset;
       end
 
-      if (resync_now || (op_record && media_ok && (!window_active || in_window || below))) begin
+      if (resync_apply || (op_record && media_ok && (!window_active || in_window || below))) begin
         beyond_count <= '0;
       end else if (op_record && media_drop_beyond && !beyond_next[8]) begin
         beyond_count <= beyond_next[7:0];
@@ -652,38 +675,43 @@ module merge #(
     end
   end
 
-  // Registered from the current state, so the bits follow an advance one cycle
-  // later. Playout leaves that cycle out after each advance.
+  // The bits at base are registered from the current state. In an advance
+  // they are read one position on, so they match the new base in the cycle
+  // after the advance. Playout leaves that cycle out after each advance anyway.
+  logic [6:0] base_index_next;
+
+  assign base_index_next = base[6:0] + {6'd0, op_advance};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base_claimed  <= 1'b0;
       base_complete <= 1'b0;
     end else begin
-      base_claimed  <= claimed[base[6:0]];
-      base_complete <= complete[base[6:0]];
+      base_claimed  <= claimed[base_index_next];
+      base_complete <= complete[base_index_next];
     end
   end
 
   // FEC TABLE
   fec_table u_fec_table (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .accept_valid  (op_record & fec_accept),
-    .accept_slot   (record_slot[4:0]),
-    .accept_row    (record_row),
-    .accept_snbase (record_seq),
-    .retire_valid  (retire_valid & ~resync),
-    .retire_slot   (retire_slot),
-    .land_valid    (landed_fec_land),
-    .land_slot     (landed_fec_slot),
-    .clear         (resync_now),
-    .match_row     (operand_row),
-    .match_snbase  (loop_seq),
-    .match         (fec_match),
-    .fec_valid     (fec_valid),
-    .fec_row       (fec_row),
-    .fec_snbase    (fec_snbase)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .accept_valid   (op_record & fec_accept),
+    .accept_slot    (record_slot[4:0]),
+    .accept_row     (record_row),
+    .accept_snbase  (record_seq),
+    .retire_valid   (retire_valid),
+    .retire_slot    (retire_slot),
+    .land_valid     (landed_fec_land),
+    .land_slot      (landed_fec_slot),
+    .resync_decided (resync_decided),
+    .match_row      (operand_row),
+    .match_snbase   (loop_seq),
+    .match          (fec_match),
+    .fec_valid      (fec_valid),
+    .fec_row        (fec_row),
+    .fec_snbase     (fec_snbase)
   );
 
   // EVENTS AND CLAIM ANSWER
@@ -707,10 +735,10 @@ module merge #(
       ev_beyond       <= op_record & media_drop_beyond;
       ev_frame_error  <= op_record & ~record_frame_ok;
       ev_header_error <= op_record & media_claim & ~record_header_ok;
-      ev_resync       <= resync_now;
+      ev_resync       <= resync_apply;
       ev_fec_accepted <= op_record & fec_accept;
       ev_fec_dropped  <= op_record & record_fec & record_frame_ok & ~fec_accept;
-      resync          <= resync_now;
+      resync          <= resync_apply;
       claim_done      <= op_claim;
       claim_granted   <= grant;
       claim_slot      <= grant ? pool_claim_slot : 7'd0;
@@ -726,7 +754,6 @@ module merge #(
   logic        table_header_ok;
   logic [1:0]  table_origin;
   logic [31:0] table_log;
-  logic [3:0]  table_age;
   logic [31:0] table_descriptor;
   logic        table_clk;
   logic        table_load;
@@ -758,14 +785,12 @@ module merge #(
       table_header_ok <= 1'b0;
       table_origin    <= '0;
       table_log       <= '0;
-      table_age       <= '0;
     end else begin
       table_seq       <= loop_seq;
       table_slot      <= op_record ? record_slot : pool_claim_slot;
       table_header_ok <= record_header_ok | op_claim;
       table_origin    <= op_record ? {1'b0, record_path} : 2'd2;
       table_log       <= op_record ? {record_path, 1'b0, record_time} : {2'b01, 30'd0};
-      table_age       <= record_age;
     end
   end
 
@@ -801,56 +826,75 @@ module merge #(
 
   // PATH SKEW
   // The log entry returns exactly four cycles after the duplicate's loop
-  // operation, so its arrival is now minus four minus its age at that time.
-  // Only the age travels with the log read.
+  // operation, in step with the duplicate's own arrival time, which travels
+  // alongside the log read.
   logic [1:0]       skew_stage_valid;
-  logic [2:0][3:0]  skew_stage_age;
+  logic [2:0][29:0] skew_stage_time;
   logic             skew_take;
   logic             skew_ready;
   logic             skew_path;
-  logic [29:0]      skew_elapsed;
-  logic [4:0]       skew_back;
-  logic [29:0]      skew_cycles;
   logic [23:0]      skew_sample;
   logic             skew_new;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skew_stage_valid <= '0;
-      skew_stage_age   <= '0;
+      skew_stage_time  <= '0;
     end else begin
       skew_stage_valid <= {skew_stage_valid[0], table_log_read};
       if (table_log_read) begin
-        skew_stage_age[0] <= table_age;
+        skew_stage_time[0] <= table_log[29:0];
       end
       if (skew_stage_valid[0]) begin
-        skew_stage_age[1] <= skew_stage_age[0];
+        skew_stage_time[1] <= skew_stage_time[0];
       end
       if (skew_stage_valid[1]) begin
-        skew_stage_age[2] <= skew_stage_age[1];
+        skew_stage_time[2] <= skew_stage_time[1];
       end
     end
   end
 
-  assign skew_take   = log_ret_valid & ~log_ret_data[30];
-  assign skew_cycles = skew_elapsed - 30'(skew_back);
-  assign skew_sample = (|skew_cycles[29:24]) ? 24'hFFFFFF : skew_cycles[23:0];
+  // The 30-bit difference is split into halves. Both high halves, with and
+  // without the borrow, are formed in the first stage and picked in the second.
+  logic [14:0] arrival_low;
+  logic [14:0] arrival_high;
+  logic [14:0] logged_low;
+  logic [14:0] logged_high;
+  logic [15:0] low_difference;
+  logic [14:0] skew_low;
+  logic [14:0] skew_high;
+  logic [14:0] skew_high_borrow;
+  logic        skew_borrow;
+  logic [14:0] skew_high_final;
+
+  assign skew_take       = log_ret_valid & ~log_ret_data[30];
+  assign arrival_low     = skew_stage_time[2][14:0];
+  assign arrival_high    = skew_stage_time[2][29:15];
+  assign logged_low      = log_ret_data[14:0];
+  assign logged_high     = log_ret_data[29:15];
+  assign low_difference  = {1'b0, arrival_low} - {1'b0, logged_low};
+  assign skew_high_final = skew_borrow ? skew_high_borrow : skew_high;
+  assign skew_sample     = (|skew_high_final[14:9]) ? 24'hFFFFFF : {skew_high_final[8:0], skew_low};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      skew_ready    <= 1'b0;
-      skew_path     <= 1'b0;
-      skew_elapsed  <= '0;
-      skew_back     <= '0;
-      path_skew     <= '0;
-      skew_new      <= 1'b0;
-      path_skew_max <= '0;
+      skew_ready       <= 1'b0;
+      skew_path        <= 1'b0;
+      skew_low         <= '0;
+      skew_high        <= '0;
+      skew_high_borrow <= '0;
+      skew_borrow      <= 1'b0;
+      path_skew        <= '0;
+      skew_new         <= 1'b0;
+      path_skew_max    <= '0;
     end else begin
       skew_ready <= skew_take;
       if (skew_take) begin
-        skew_path    <= log_ret_data[31];
-        skew_elapsed <= now - log_ret_data[29:0];
-        skew_back    <= 5'd4 + {1'b0, skew_stage_age[2]};
+        skew_path        <= log_ret_data[31];
+        skew_low         <= low_difference[14:0];
+        skew_borrow      <= low_difference[15];
+        skew_high        <= arrival_high - logged_high;
+        skew_high_borrow <= arrival_high + ~logged_high;
       end
 
       skew_new <= skew_ready;
@@ -867,19 +911,20 @@ module merge #(
   // CHECKS
   logic [4:0] operations;
 
-  assign operations = {op_advance, op_resync, op_record, op_finish, op_claim};
+  assign operations = {op_advance, resync_apply, op_record, op_finish, op_claim};
 
   assert property (@(posedge clk) disable iff (!rst_n) (operations & (operations - 5'd1)) == 5'd0);
   assert property (@(posedge clk) disable iff (!rst_n) (rec_valid & wait_valid & ~take) == 2'b00);
   assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && !op_complete && queue_valid[QUEUE - 1]));
   assert property (@(posedge clk) disable iff (!rst_n) (complete & ~claimed) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) base_high_next == base[15:7] + 9'd1);
-  assert property (@(posedge clk) disable iff (!rst_n) !wait_any || (operand_seq == record_seq && operand_row == record_row));
+  assert property (@(posedge clk) disable iff (!rst_n) !op_record || (operand_seq == record_seq && operand_row == record_row));
   assert property (@(posedge clk) disable iff (!rst_n) !op_complete || operand_seq == queue_seq[0]);
-  assert property (@(posedge clk) disable iff (!rst_n) !op_claim || operand_seq == claim_seq);
+  assert property (@(posedge clk) disable iff (!rst_n) !op_claim || (operand_seq == claim_seq && claim_valid));
   assert property (@(posedge clk) disable iff (!rst_n) !op_landed[0] || operand_seq == landed_seq[0]);
   assert property (@(posedge clk) disable iff (!rst_n) !op_landed[1] || operand_seq == landed_seq[1]);
   assert property (@(posedge clk) disable iff (!rst_n) window_active || claimed == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) !(resync_apply && resync_decided && record_resync));
 
   // A record names the slot that the merge shows as its path's landing slot.
   for (genvar path = 0; path < 2; path++) begin : g_record_check
