@@ -30,7 +30,7 @@ model:
 
 # LAYOUT
 early: place
-	signoff run $(CONFIG) -j $(JOBS) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+	signoff run $(CONFIG) -j $(JOBS) --early $(FLOW_PLACED) --out build/signoff/early
 
 check: floorplan-check
 

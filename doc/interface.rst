@@ -318,7 +318,8 @@ Recovery
 --------
 
 A row or column whose FEC datagram is held, whose members all lie in the
-window, and in which exactly one member is missing while all others are
+window after ``base`` (``base`` + 1 to ``base`` + 127, because the packet at
+``base`` may start to play at any time), and in which exactly one member is missing while all others are
 complete, is rebuilt. The rebuilt packet is the XOR of the FEC datagram and
 the other members:
 

@@ -25,6 +25,7 @@ package iprx_model;
   localparam int M_ETYPE  = 8;   // EtherType set to arg
   localparam int M_PROTO  = 9;   // IPv4 protocol set to arg
   localparam int M_IHL    = 10;  // IPv4 version and IHL byte set to arg
+  localparam int M_SIZE   = 11;  // frame of arg bytes with a matching IPv4 total length
 
   // register map
   localparam int R_ID         = 'h000;
@@ -130,6 +131,7 @@ package iprx_model;
     longint          last;
     bit              on_ready;  // start in the first cycle tready is high
     bit              cut;       // cut by a core reset, never judged
+    bit              exact;     // judged in the order of its last beat, no pass moves it
   } frame_t;
 
   frame_t frames[$];      // every frame of the plan
@@ -157,6 +159,7 @@ package iprx_model;
     longint t_done;
     longint t_raw;     // last beat of the claiming copy, for skew
     longint t_first;   // first beat of the claiming copy
+    bit     maybe;     // a rebuild that may not claim, or complete only after its playout
   } claim_t;
 
   typedef struct {
@@ -193,6 +196,7 @@ package iprx_model;
     int     kind;      // 0 rebuild claim attempt, 1 rebuild complete
     int     seq;
     int     epoch;
+    bit     maybe;
   } pend_t;
 
   claim_t  cl[longint];
@@ -202,6 +206,7 @@ package iprx_model;
   cev_t    cev[NPASS][$];
   skew_t   sk[NPASS][$];
   longint  rb_done[NPASS][$];
+  longint  rb_maybe[NPASS][$];
 
   // pass in progress; Verilator loses member writes into arrays of queues,
   // so a pass builds flat queues and copies them at its end
@@ -210,6 +215,7 @@ package iprx_model;
   cev_t    c_cev[$];
   skew_t   c_sk[$];
   longint  c_rb[$];
+  longint  c_rbm[$];
 
   int      held[longint];      // FEC datagrams held, value is the epoch
   pend_t   pend[$];
@@ -226,12 +232,14 @@ package iprx_model;
   int      m_seg;
   longint  m_rb_lat;
   longint  m_rb_len;
+  longint  m_claim_t;          // last claim of the current segment
 
   // RESULTS ACROSS PASSES
   int seg_count;
   longint seg_begin[$];      // earliest start of each segment
   int     seg_cause[$];
   int     seg_bases[$][$];   // candidate first sequence numbers
+  bit     seg_amb[longint];  // packets that may be played or given up, by segment and sequence number
 
   class ref_model;
 
@@ -317,7 +325,7 @@ package iprx_model;
       f.mod      = mod;
       f.arg      = arg;
       f.len      = nominal_len(kind);
-      if (mod == M_TRUNC || mod == M_LONG)
+      if (mod == M_TRUNC || mod == M_LONG || mod == M_SIZE)
         f.len = arg;
       f.gap_rate = gap_rate;
       f.gap_seed = mix64({32'(path), 32'(fq[path].size())} ^ 64'hC0FF_EE00_0000_0000);
@@ -326,6 +334,7 @@ package iprx_model;
       f.last     = 0;
       f.on_ready = 1'b0;
       f.cut      = 1'b0;
+      f.exact    = 1'b0;
       if (kind == K_ROW || kind == K_COL) begin
         f.fec_seq = fec_seq_next;
         fec_seq_next = (fec_seq_next + 1) & 'hFFFF;
@@ -422,6 +431,8 @@ package iprx_model;
       iplen = flen - 14;
       if (f.mod == M_IPLEN)
         iplen += f.arg;
+      if (f.mod == M_SIZE)
+        iplen = f.arg - 14;
       put8(full, 14, f.mod == M_IHL ? f.arg : 'h45);
       put16(full, 16, iplen);
       put16(full, 18, f.seq);
@@ -508,7 +519,8 @@ package iprx_model;
 
       // Copies that must never be used carry damaged payload, so that using one
       // shows in the SDI stream.
-      if (f.mod == M_TUSER || f.mod == M_LONG || f.mod == M_IPLEN || f.mod == M_TRUNC) begin
+      if (f.mod == M_TUSER || f.mod == M_LONG || f.mod == M_IPLEN || f.mod == M_TRUNC ||
+          (f.mod == M_SIZE && f.len > (f.kind == K_MEDIA ? MEDIA_SLOT : FEC_SLOT))) begin
         longint unsigned st;
         st = f.gap_seed ^ 64'hBAD;
         for (int i = 62; i < flen; i += 7)
@@ -562,9 +574,14 @@ package iprx_model;
       return a;
     endfunction
 
-    // Range of packets decided (played or given up) by time t, as offsets from base0.
-    static function void base_range(anchor_t aq[$], int seg, longint t, output int jlo, output int jhi);
+    // Range of packets decided (played or given up) by time t, as offsets from
+    // base0. Base cannot pass a packet that is not complete before its
+    // earliest give-up time.
+    static function void base_range(anchor_t aq[$], int p, int seg, int base0, longint t,
+                                    output int jlo, output int jhi);
       int  a;
+      int  j0;
+      real xg;
       real ta;
       real x1;
       real x2;
@@ -583,6 +600,27 @@ package iprx_model;
         x1 = x2;
       if (x1 >= 0.0)
         jhi = aq[a].j + int'($floor(x1)) + 1;
+      // Packets before j0 may be given up by t; scan from there.
+      j0 = aq[a].j;
+      xg = ((real'(t) - ta - 156.0) / word_cycles + real'(aq[a].lw)) / 550.4;
+      if (xg > 0.0)
+        j0 = aq[a].j + int'($floor(xg));
+      for (int i = a + 1; i < aq.size(); i++)
+        if (aq[i].seg == seg && aq[i].j < j0)
+          j0 = aq[i].j;
+      if (j0 < aq[a].j)
+        j0 = aq[a].j;
+      for (int j = j0; j < jhi; j++) begin
+        longint k;
+        longint lo;
+        longint hi;
+        k = ckey(p, seg, base0 + j);
+        give_up(aq, seg, j, lo, hi);
+        if (!(cl.exists(k) && cl[k].t_done <= t) && lo > t) begin
+          jhi = j;
+          break;
+        end
+      end
       xl = (real'(t) - ta - 1200.0) / (550.4 * word_cycles);
       if (xl > 0.0)
         jlo = aq[a].j + int'($ceil(xl));
@@ -624,7 +662,7 @@ package iprx_model;
       int jhi;
       int c1;
       int c2;
-      base_range(c_anc, m_seg, t, jlo, jhi);
+      base_range(c_anc, p, m_seg, c_segs[m_seg].base0, t, jlo, jhi);
       c1 = wclass(seq - c_segs[m_seg].base0 - jlo);
       c2 = wclass(seq - c_segs[m_seg].base0 - jhi);
       return c1 == c2 ? (1 << c1) : ((1 << c1) | (1 << c2) | IN);
@@ -662,7 +700,9 @@ package iprx_model;
       c.t_done  = t_done;
       c.t_raw   = t_raw;
       c.t_first = t_first;
+      c.maybe   = 1'b0;
       cl[ckey(p, m_seg, seq)] = c;
+      m_claim_t = t;
       j = (seq - c_segs[m_seg].base0) & 'hFFFF;
       if (j < 32768 && j > c_segs[m_seg].newest_j)
         c_segs[m_seg].newest_j = j;
@@ -682,8 +722,9 @@ package iprx_model;
       s.t_end    = INF;
       c_segs.push_back(s);
       m_seg    = c_segs.size() - 1;
-      m_active = 1'b0;
-      m_bcnt   = 0;
+      m_active  = 1'b0;
+      m_bcnt    = 0;
+      m_claim_t = -INF;
       pend.delete();
       held.delete();
     endfunction
@@ -695,15 +736,17 @@ package iprx_model;
       c_segs[m_seg].t_act = t;
     endfunction
 
-    // True while some media slot holds a packet of the current segment.
+    // True while some media slot holds a packet of the current segment. At
+    // one word a cycle a packet takes at least 550 cycles to play, so the
+    // last packet claimed in that time is still held.
     static function int bound(int p, longint t);
       int jlo;
       int jhi;
       if (!m_active)
         return 0;
-      if (c_segs[m_seg].t_start < 0)
+      if (c_segs[m_seg].t_start < 0 || t - m_claim_t < 550)
         return 1;
-      base_range(c_anc, m_seg, t, jlo, jhi);
+      base_range(c_anc, p, m_seg, c_segs[m_seg].base0, t, jlo, jhi);
       if (c_segs[m_seg].newest_j < jlo)
         return 0;
       if (c_segs[m_seg].newest_j >= jhi)
@@ -735,6 +778,8 @@ package iprx_model;
       iplen = nominal_len(f.kind) - 14;
       if (f.mod == M_IPLEN)
         iplen += f.arg;
+      if (f.mod == M_SIZE)
+        iplen = f.arg - 14;
       if (f.len != 14 + iplen)
         return 1'b0;
       return f.len <= (kind == K_MEDIA ? MEDIA_SLOT : FEC_SLOT);
@@ -939,14 +984,15 @@ package iprx_model;
             else if (c != IN)
               near = 1;
           end
-          if (near && !out)
-            merr($sformatf("group %0d/%0d at a window edge at %0d", kind, snbase, t));
-          if (!near && !out) begin
+          // A group at a window edge may or may not be rebuilt, and its
+          // packet may be played or given up.
+          if (!out) begin
             pend_t e;
             e.t     = t + m_rb_lat;
             e.kind  = 0;
             e.seq   = miss_seq;
             e.epoch = held[k];
+            e.maybe = near;
             pend.push_back(e);
           end
         end
@@ -1027,6 +1073,7 @@ package iprx_model;
       c_anc.delete();
       c_sk.delete();
       c_rb.delete();
+      c_rbm.delete();
       c_cev.delete();
       open_seg(p, 0, 0);
       ia = 0;
@@ -1044,7 +1091,7 @@ package iprx_model;
         while (ib < fq[1].size() && frames[fq[1][ib]].cut)
           ib++;
         ta = ia < fq[0].size() ? frames[fq[0][ia]].last : INF;
-        tb = ib < fq[1].size() ? frames[fq[1][ib]].last + shift_b : INF;
+        tb = ib < fq[1].size() ? frames[fq[1][ib]].last + (frames[fq[1][ib]].exact ? 0 : shift_b) : INF;
         tc = ic < ctl.size() ? (ctl_late ? ctl[ic].t_hi : ctl[ic].t_lo) : INF;
         tp = INF;
         ip = -1;
@@ -1062,8 +1109,14 @@ package iprx_model;
           t = tp;
           if (e.kind == 0 && !claimed(p, e.seq)) begin
             claim(p, e.seq, 2, e.epoch, t, t + m_rb_len, 0, 0);
-            cnt(p, C_RECOV, t, t + m_rb_len + LAT);
-            c_rb.push_back(t + m_rb_len);
+            if (e.maybe) begin
+              cl[ckey(p, m_seg, e.seq)].maybe = 1'b1;
+              cnt(p, C_RECOV, t, INF);
+              c_rbm.push_back(t + m_rb_len);
+            end else begin
+              cnt(p, C_RECOV, t, t + m_rb_len + LAT);
+              c_rb.push_back(t + m_rb_len);
+            end
             e.kind = 1;
             e.t    = t + m_rb_len;
             pend.push_back(e);
@@ -1087,6 +1140,7 @@ package iprx_model;
       anc[p]     = c_anc;
       sk[p]      = c_sk;
       rb_done[p] = c_rb;
+      rb_maybe[p] = c_rbm;
       cev[p]     = c_cev;
     endfunction
 
@@ -1102,6 +1156,8 @@ package iprx_model;
       if (!cl.exists(k))
         return 0;
       epoch = cl[k].epoch;
+      if (cl[k].maybe)
+        return -1;
       j = (seq - segs[p][seg].base0) & 'hFFFF;
       give_up(anc[p], seg, j, lo, hi);
       if (cl[k].t_done < lo)
@@ -1151,6 +1207,66 @@ package iprx_model;
         seg_bases.push_back(q);
       end
 
+      // A rebuilt packet whose passes disagree may be played or given up.
+      foreach (cl[k]) begin
+        int  seg;
+        int  seq;
+        int  st0;
+        bit  amb;
+        if (cl[k].by != 2 || int'(k >> 44) != 0)
+          continue;
+        seg = int'((k >> 16) & 'hFFF_FFFF);
+        seq = int'(k & 'hFFFF);
+        if (seg >= seg_count)
+          continue;
+        amb = 1'b0;
+        st0 = -2;
+        for (int q = 0; q < NPASS; q++) begin
+          longint kq;
+          int     st;
+          int     ep;
+          longint lo;
+          longint hi;
+          kq = ckey(q, seg, seq);
+          if (seg >= segs[q].size() || segs[q][seg].base0 < 0)
+            continue;
+          give_up(anc[q], seg, (seq - segs[q][seg].base0) & 'hFFFF, lo, hi);
+          if (lo > segs[q][seg].t_end)
+            continue;
+          if (cl.exists(kq) && cl[kq].maybe)
+            amb = 1'b1;
+          st = seq_status(q, seg, seq, ep);
+          if (st < 0 || (st0 != -2 && st != st0))
+            amb = 1'b1;
+          st0 = st;
+        end
+        if (!amb)
+          continue;
+        seg_amb[ckey(0, seg, seq)] = 1'b1;
+        for (int q = 0; q < NPASS; q++) begin
+          longint kq;
+          kq = ckey(q, seg, seq);
+          if (cl.exists(kq) && cl[kq].by == 2) begin
+            cl[kq].maybe = 1'b1;
+            c_cev = cev[q];
+            foreach (c_cev[i])
+              if (c_cev[i].c == C_RECOV && c_cev[i].t_lo == cl[kq].t_claim)
+                c_cev[i].t_hi = INF;
+            cev[q] = c_cev;
+            c_rb = rb_done[q];
+            c_rbm = rb_maybe[q];
+            foreach (c_rb[i])
+              if (c_rb[i] == cl[kq].t_done) begin
+                c_rbm.push_back(c_rb[i]);
+                c_rb.delete(i);
+                break;
+              end
+            rb_done[q] = c_rb;
+            rb_maybe[q] = c_rbm;
+          end
+        end
+      end
+
       // every pass must give the same stream content
       foreach (cl[k]) begin
         int p;
@@ -1165,13 +1281,15 @@ package iprx_model;
         p   = int'(k >> 44);
         seg = int'((k >> 16) & 'hFFF_FFFF);
         seq = int'(k & 'hFFFF);
-        if (seg >= seg_count)
+        if (seg >= seg_count || cl[k].maybe)
           continue;
         for (int q = 0; q < NPASS; q++) begin
           if (seg >= segs[q].size() || segs[q][seg].base0 < 0)
             continue;
           give_up(anc[q], seg, (seq - segs[q][seg].base0) & 'hFFFF, lo, hi);
           if (lo > segs[q][seg].t_end)
+            continue;
+          if (cl.exists(ckey(q, seg, seq)) && cl[ckey(q, seg, seq)].maybe)
             continue;
           sp = seq_status(q, seg, seq, ep);
           if (sp < 0)
@@ -1186,6 +1304,10 @@ package iprx_model;
           end
         end
       end
+    endfunction
+
+    static function bit ambiguous(int seg, int seq);
+      return seg_amb.exists(ckey(0, seg, seq));
     endfunction
 
     // Content for the SDI check: epoch of the payload, or -1 for zero fill.
@@ -1303,6 +1425,9 @@ package iprx_model;
           if (rb_done[p][i] - 2400 <= t2)
             b = 1'b1;
         end
+        foreach (rb_maybe[p][i])
+          if (rb_maybe[p][i] > r && rb_maybe[p][i] - 2400 <= t2)
+            b = 1'b1;
         if (!a)
           some = 1'b0;
         if (b)
@@ -1351,8 +1476,8 @@ package iprx_model;
             int jl;
             int jh;
             int dummy;
-            base_range(anc[p], s, u, jl, dummy);
-            base_range(anc[p], s, v, dummy, jh);
+            base_range(anc[p], p, s, segs[p][s].base0, u, jl, dummy);
+            base_range(anc[p], p, s, segs[p][s].base0, v, dummy, jh);
             if (segs[p][s].base0 + jl < lo)
               lo = segs[p][s].base0 + jl;
             if (segs[p][s].base0 + jh > hi)

@@ -319,6 +319,8 @@ module iprx_tb;
   int              pc_key_seq [2];
   byte unsigned    pc_data    [2][PAYLOAD];
   int              pc_next;
+  bit              amb_pick [int];   // packet that may be played or given up: 1 played
+  bit              amb_guess;        // choice for packets not decided yet
 
   initial begin : sdi_process
     sdi_cyc          = 0;
@@ -339,6 +341,7 @@ module iprx_tb;
     pc_key_seg       = '{-1, -1};
     pc_key_seq       = '{-1, -1};
     pc_next          = 0;
+    amb_guess        = 1'b1;
     forever begin
       @(posedge sdi_clk);
       #(0.1);
@@ -1283,15 +1286,27 @@ module iprx_tb;
       return any || (v - e_last <= 16 && e_last - v <= 16);
     endfunction
 
+    static function int amb_key(int seg, int seq);
+      return (seg << 16) | (seq & 'hFFFF);
+    endfunction
+
+    // True when the packet may be played or given up and the output has not shown which.
+    static function bit amb_open(int seg, int seq);
+      return ref_model::ambiguous(seg, seq) && !amb_pick.exists(amb_key(seg, seq));
+    endfunction
+
     static function int pc_fetch(int seg, int seq);
       int e;
+      int st;
       for (int i = 0; i < 2; i++)
         if (pc_key_seg[i] == seg && pc_key_seq[i] == seq)
           return i;
       pc_next = 1 - pc_next;
       pc_key_seg[pc_next] = seg;
       pc_key_seq[pc_next] = seq;
-      e = ref_model::content(seg, seq);
+      st = ref_model::seq_status(0, seg, seq, e);
+      if (st == 0 || (st < 0 && !(amb_pick.exists(amb_key(seg, seq)) ? amb_pick[amb_key(seg, seq)] : amb_guess)))
+        e = -1;
       for (int w = 0; w < PAYLOAD / 8; w++) begin
         longint unsigned pw;
         pw = e >= 0 ? ref_model::payload_word(e, seq, w) : 64'h0;
@@ -1348,6 +1363,31 @@ module iprx_tb;
       top = newest_seg();
       if (ck_seg >= 0 && top <= ck_seg) begin
         int e;
+        int s2;
+        bit open1;
+        bit open2;
+        s2    = (ck_seq + 1) & 'hFFFF;
+        open1 = amb_open(ck_seg, ck_seq);
+        open2 = ck_bit + 20 > PAYLOAD * 8 && amb_open(ck_seg, s2);
+        if (open1 || open2) begin
+          // try both outcomes of the undecided packet and keep the one shown
+          int e0;
+          int e1;
+          amb_guess  = 1'b0;
+          pc_key_seg = '{-1, -1};
+          e0 = stream_bits(ck_seg, ck_seq, ck_bit, 20);
+          amb_guess  = 1'b1;
+          pc_key_seg = '{-1, -1};
+          e1 = stream_bits(ck_seg, ck_seq, ck_bit, 20);
+          pc_key_seg = '{-1, -1};
+          if ((w == e0) != (w == e1)) begin
+            if (open1)
+              amb_pick[amb_key(ck_seg, ck_seq)] = w == e1;
+            if (open2)
+              amb_pick[amb_key(ck_seg, s2)] = w == e1;
+            note($sformatf("packet %0d %s", open1 ? ck_seq : s2, w == e1 ? "played" : "given up"));
+          end
+        end
         e = stream_bits(ck_seg, ck_seq, ck_bit, 20);
         if (e != w) begin
           fail($sformatf("SDI word %05h, expected %05h (segment %0d, packet %0d, bit %0d, content %0d)",
@@ -1481,7 +1521,11 @@ module iprx_tb;
               m = st != 1;
             else
               m = st == 1 && by == which - 1;
-            if (m)
+            if (st < 0 && (which == 0 || by == which - 1)) begin
+              // played or given up
+              some = 1'b1;
+              all  = 1'b0;
+            end else if (m)
               some = 1'b1;
             else
               all = 1'b0;
@@ -2088,10 +2132,11 @@ module iprx_tb;
       int k;
       e = 2;
       plan_write(200, R_DELAY, 62);
-      // B ahead by 8 packet times, then A ahead by 22
+      // B ahead by 8 packet times, long enough for its landing slots to reach
+      // the bottom of the pool, then A ahead by 22
       for (int n = 0; n < 100; n++) begin
-        pdly[0][n] = n < 42 ? int'(8.0 * P) : 0;
-        pdly[1][n] = n < 42 ? 0 : int'(22.0 * P);
+        pdly[0][n] = n < 64 ? int'(8.0 * P) : 0;
+        pdly[1][n] = n < 64 ? 0 : int'(22.0 * P);
       end
       // many single-path losses on both paths
       k = 0;
@@ -2156,6 +2201,13 @@ module iprx_tb;
           default: ;
         endcase
       end
+      // copies on A with a matching IPv4 length around the media slot size,
+      // ending inside and after bytes 6 and 7 of a slot word
+      modify(0, e, s0 + 1, M_SIZE, 1478);
+      modify(0, e, s0 + 4, M_SIZE, 1479);
+      modify(0, e, s0 + 5, M_SIZE, 1480);
+      modify(0, e, s0 + 92, M_SIZE, 1473);
+      modify(0, e, s0 + 93, M_SIZE, 1480);
       // an overlong copy on A followed at once by the next one
       for (int n = 8; n < 90; n++)
         if (n % 16 == 4)
@@ -2197,7 +2249,9 @@ module iprx_tb;
       real t;
       plan_write(200, R_DELAY, 16);
       plan_write(400, R_RESYNC_CNT, 5);
-      pdly_default[1] = 200;
+      // B leads, so its copies claim slots from the top of the pool; a slot
+      // that stays bound shows when epoch 4 does not resync at once
+      pdly_default[0] = 200;
       // epoch 1 wraps at packet 15, with row rebuilds on both sides of the wrap
       s1 = 65521;
       lose_both(1, 65535);
@@ -2210,7 +2264,18 @@ module iprx_tb;
       t  = real'(tp(34));
       out_lo.push_back(tp(34 + 26));
       out_hi.push_back(tp(34 + 46));
+      // The row FEC datagrams of packets 10 and 50 come so late that each
+      // rebuild may still run when playout reaches its packet, which is then
+      // given up and its slot freed when the rebuild ends.
+      lose_both(2, s2 + 10);
+      lose_both(2, s2 + 50);
+      for (int p = 0; p < 2; p++) begin
+        flost[p][fkey(2, K_ROW, s2 + 10)] = 1'b1;
+        flost[p][fkey(2, K_ROW, s2 + 50)] = 1'b1;
+      end
       plan_stream(2, s2, 32'h6000_0000, 0, 66, t, P, 1'b1, 20000, 0);
+      ref_model::add_frame(0, K_ROW, 2, s2 + 10, 20004, 0, tp(34 + 10) + longint'(14.0 * P), M_NONE, 0, 0);
+      ref_model::add_frame(0, K_ROW, 2, s2 + 50, 20004, 0, tp(34 + 50) + longint'(13.7 * P), M_NONE, 0, 0);
       plan_counters(tp(34 + 6) + 300);
       plan_counters(tp(34 + 44) + 300);
       plan_counters(tp(34 + 64) + 300);
@@ -2357,7 +2422,10 @@ module iprx_tb;
       plan_hook(tr + longint'(33.0 * P), 11);   // ring reset with a request in progress
       t_end = tr + longint'(42.0 * P);
       plan_dump(t_end);
-      exp_underruns = 0;
+      // the resync before the races and the wait after them each leave the FIFO empty
+      plan_races(t_end + 4000, 30000);
+      plan_dump(t_end);
+      exp_underruns = 2;
     endfunction
 
     // CORE RESET
@@ -2397,6 +2465,14 @@ module iprx_tb;
       plan_write(600, R_CONTROL, 'h7);
       pdly_default[1] = 20;
       p1 = P / (1.0 + 300.0e-6);
+      // A row FEC datagram sent ahead of its members is held, and the resync
+      // below clears it, so the member lost on both paths is given up. A sends
+      // no other FEC datagram until that row is complete.
+      lose_both(e, 10033);
+      flost[0][fkey(e, K_ROW, 10020)] = 1'b1;
+      flost[0][fkey(e, K_ROW, 10030)] = 1'b1;
+      flost[1][fkey(e, K_ROW, 10030)] = 1'b1;
+      ref_model::add_frame(0, K_ROW, e, 10030, 20004, 0, longint'(real'(T0) + 24.0 * p1) + 300, M_NONE, 0, 0);
       plan_stream(e, 10000, 32'hE000_0000, 0, 90, real'(T0), p1, 1'b1, 20000, 0);
       plan_write(longint'(real'(T0) + 25.0 * p1) + 350, R_CONTROL, 'h17);
       plan_counters(longint'(real'(T0) + 45.0 * p1) + 300);
@@ -2408,6 +2484,41 @@ module iprx_tb;
       t_end = longint'(real'(T0) + 90.0 * p1) + 4000;
       plan_dump(t_end);
       exp_underruns = 1;
+    endfunction
+
+    // RACES
+    // With no playout delay and no low water mark every packet is played
+    // before the next one comes, so each copy on A claims while no slot is
+    // bound, and its descriptor is read soon after it lands. Copies on B end
+    // 0 to 13 cycles after those on A beyond the window, then 5 to 20 cycles
+    // after them with the next packet.
+    static function void plan_races(longint t0, int port);
+      int e;
+      int s0;
+      e  = 11;
+      s0 = 11000;
+      plan_write(t0, R_CONTROL, 'h13);
+      plan_write(t0 + 300, R_DELAY, 0);
+      plan_write(t0 + 600, R_LOW_WATER, 0);
+      for (int n = 0; n < 50; n++) begin
+        lose(1, e, s0 + n);
+        if (n >= 18 && n % 2 == 1)
+          lose(0, e, s0 + n);
+      end
+      plan_stream(e, s0, 32'h1100_0000, 0, 50, real'(t0 + 1500), P, 1'b0, port, 0);
+      for (int n = 4; n < 48; n++) begin
+        longint due;
+        due = t0 + 1500 + longint'(real'(n) * P);
+        if (n < 18)
+          ref_model::add_frame(1, K_MEDIA, e, s0 + n + 1000, port, 0, due + n - 4, M_NONE, 0, 0);
+        else if (n % 2 == 0)
+          ref_model::add_frame(1, K_MEDIA, e, s0 + n + 1, port, 0, due + 5 + (n - 18) / 2, M_NONE, 0, 0);
+        if (n < 18 || n % 2 == 0)
+          frames[frames.size() - 1].exact = 1'b1;
+      end
+      plan_counters(t0 + 1500 + longint'(18.0 * P) + 300);
+      plan_counters(t0 + 1500 + longint'(34.0 * P) + 300);
+      t_end = t0 + 1500 + longint'(50.0 * P) + 3000;
     endfunction
 
     static function void final_checks();

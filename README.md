@@ -9,19 +9,49 @@ the video clock synthesizer from the RTP timestamps, and a register ring node
 gives configuration and status. It is one flat level in IHP SG13G2 with 13
 SRAMs, timed at 90 MHz, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![placed iprx](doc/layout_placed.png)
-
-The picture is the trial placement (commit and run named in `runs/`).
+PICTURE
 
 ## Status
 
 This is the trial netlist at full size: specification, Murphi models, RTL,
-testbench, constraints and the flow through global placement. It is **not
-signed off**. Scan stitching to GDS, clock trees, routing and the full
-sign-off run are the next stage. What is closed and open is listed below and
-in `signoff/pending`.
+testbench, constraints, and the flow through placement. It is **not signed
+off**. Clock trees, routing, GDS and the full sign-off run are the next
+stage, and the RTL is not frozen. Figures below name the run that made them;
+the RTL and flow they come from are those of commit FIGCOMMIT unless a row
+says otherwise.
 
-FIGURES
+| target | limit | measured | run |
+|---|---|---|---|
+| rebuild of one lost packet by one context | at most 2,400 cycles | 2,038 | bench `test=workload` |
+| input stall cycles on either MAC port | 0 | 0 | bench `test=workload` |
+| playout underruns | 0 | 0 | bench `test=workload` |
+| bench runs | all pass | 10 of 10, 30 s of simulation | `make bench` |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | MUTANTS | `make mutants` |
+| synthesized cells (ABC buffers aside) | planned 31,000 (the locked limit says 62,000) | CELLS | `make synth` |
+| utilization (cells over core less macros) | 48%, about 3:2 | UTIL | `make place`, `make check` |
+| core_clk setup at slow corner, placed | WNS no worse than -0.55 ns (5% of the period) | WNS | `make place` |
+| global-route overflow | 0 | OVERFLOW | `make place-congestion` |
+| pin edges, macro orientation, Metal5 top layer, scan chains | as the plan | CHECKS | `make check` |
+| port budgets, drivers, loads, derates | as locked | early sign-off PARTIAL with sdc, constrained, exceptions passing | `make early` |
+| static IR drop | 3% per rail | not measured | |
+| hold at fast corner, clock trees, DRC, LVS, equivalence, power | sign-off | not run | |
+
+## Open items
+
+- Placed timing misses the 5% bound and global routing overflows (see
+  `runs/`). The worst paths cross the die in one cycle; the floorplan's
+  30 um column gaps and channel A cannot carry the far-bank buses.
+- Clock recovery settling is not shown in simulation: at the specified
+  frequency-word scale the loop's time constant is about a second. The
+  `test=cr` run checks every loop update against the model instead.
+- The SDI-reset run holds the reset for 270 core cycles; a reset longer than
+  the spare store slots can absorb is not yet in the bench.
+- A rebuilt packet is marked complete when its last word enters the store's
+  recovery write queue, a few cycles before the word reaches the SRAM. The
+  map lookup ahead of any read covers this by timing, not by a check.
+- The lock's `cells = 62000` is twice the requirements' planned 31,000
+  cells; the context count follows the requirements (`doc/spec.rst`).
+- Coverage joins CI at RTL freeze, which has not been declared.
 
 ## Layout of the repository
 
@@ -38,11 +68,11 @@ FIGURES
 
 ## Tools
 
-- `signoff` (installed sign-off command, version 1.6d): the project's sign-off.
-  Only its `SIGNOFF PASS` counts as signed off.
-- OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator
-  5, the IHP SG13G2 kit in `$PDK_ROOT`.
-- Rumur (Debian package `rumur`) for `make model`, outside CI.
+- `signoff` (the installed sign-off command, version 1.6d) is the project's
+  sign-off. Only its `SIGNOFF PASS` counts as signed off.
+- OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`),
+  Verilator 5, and the IHP SG13G2 kit in `$PDK_ROOT`.
+- Rumur (Debian package `rumur`) for `make model`, which runs outside CI.
 
 ## Commands
 
@@ -50,13 +80,13 @@ FIGURES
 |---|---|
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | the same with mutants |
-| `make model` | both Murphi models (outside CI) |
+| `make model` | both Murphi models (about three minutes) |
 | `make place` | ORFS flow through placement with our hooks |
 | `make early` | `signoff run --early` on the placed database |
 | `make check` | own floorplan and scan target check on the placed database |
-| `make ci` | all of the above but the models |
+| `make ci` | mutants, place, early and check |
 
-The test command, which CI runs, is `.ci/run` (it calls `make ci`).
+The test command, which CI runs, is `.ci/run`; it calls `make ci`.
 
-`build/` is a link made by hand to a folder under `/var/cache`, and is never
+`build/` is a link made by hand to a folder under `/var/cache` and is never
 committed; `make` rebuilds every result from committed files.
