@@ -46,7 +46,13 @@ export PRE_FLOORPLAN_TCL = $(IPRX_FLOW)/scripts/core_size.tcl
 export POST_FLOORPLAN_TCL = $(IPRX_FLOW)/scripts/post_floorplan.tcl
 export MAKE_TRACKS = $(IPRX_FLOW)/scripts/make_tracks.tcl
 export FASTROUTE_TCL = $(IPRX_FLOW)/scripts/fastroute.tcl
-export IPRX_CORE_HEIGHT = 2160
+# Channel heights and column gaps are sized from the global-route congestion:
+# channel A carries the most horizontal wiring, and the gaps take the buses of
+# the far banks.
+export IPRX_CHANNEL_A ?= 180
+export IPRX_CHANNEL_B ?= 90
+export IPRX_COLUMN_GAP ?= 80
+export IPRX_STRIP_LOGIC ?= 100
 export IPRX_TARGET_UTILIZATION = 0.48
 export IPRX_ASPECT_MIN = 1.35
 export IPRX_ASPECT_MAX = 1.65
@@ -54,6 +60,11 @@ export IPRX_DIE_MARGIN = 10
 export MACRO_PLACEMENT_TCL = $(IPRX_FLOW)/scripts/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(IPRX_FLOW)/scripts/macro_check.tcl
 export TAPCELL_TCL = $(IPRX_FLOW)/scripts/tapcell.tcl
+# Placement density limits (percent) over the column gaps and the channel
+# mouths, and how far a mouth reaches into its channel (um).
+export IPRX_GAP_DENSITY ?= 30
+export IPRX_MOUTH_DENSITY ?= 40
+export IPRX_MOUTH_LENGTH ?= 60
 export PDN_TCL = $(IPRX_FLOW)/scripts/pdn.tcl
 export POST_PDN_TCL = $(IPRX_FLOW)/scripts/supply_check.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -68,7 +79,21 @@ export POST_GLOBAL_PLACE_TCL = $(IPRX_FLOW)/scripts/post_global_place.tcl
 # The placement optimizer leaves cells off the sites of the rows cut beside
 # the macros, and detailed placement then fails its own check.
 export ENABLE_DPO = 0
+# Global placement can leave a few cells over a bank, more than the default
+# 240 um (500 sites) from the nearest row, so legalization may move cells
+# further across.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {600 400}
 export POST_DETAIL_PLACE_TCL = $(IPRX_FLOW)/scripts/post_detail_place.tcl
+# Timing repair after detailed placement. The margins allow for routing that
+# placement parasitics do not see. Cells may grow to the given percent of the
+# core less macros, and runs of rebuffer cells of the given length are taken
+# out again.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export IPRX_SETUP_MARGIN = 0.1
+export IPRX_REPAIR_TNS = 100
+export IPRX_REPAIR_CELL_LIMIT = 65
+export IPRX_REBUFFER_CHAIN_LIMIT = 8
 
 # CLOCK TREE AND REPAIR
 export CTS_CLUSTER_SIZE = 8

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/iprx/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/iprx/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/iprx/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/iprx/base/6_final.gds"
 
@@ -14,6 +14,12 @@ sdc = ["flow/sdc/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/shift.sdc"]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"

@@ -45,11 +45,11 @@ set placed_area [expr {$cell_area + $scan_area}]
 # DIMENSIONS
 # The three SRAM tiers and their channels fix the height. The width gives the
 # target utilization, within the aspect limits and no narrower than the macros.
-set height [expr {ceil($::env(IPRX_CORE_HEIGHT) / $row_height - 1e-6) * $row_height}]
+source [file join [file dirname [info script]] floorplan_plan.tcl]
+set height [expr {ceil([iprx_plan_height] / $row_height - 1e-6) * $row_height}]
 set width_area [expr {($placed_area / $::env(IPRX_TARGET_UTILIZATION) + $macro_area) / $height}]
 set width_min [expr {$::env(IPRX_ASPECT_MIN) * $height}]
 set width_max [expr {$::env(IPRX_ASPECT_MAX) * $height}]
-source [file join [file dirname [info script]] floorplan_plan.tcl]
 set width_macros [iprx_plan_min_width]
 set width [expr {max($width_area, $width_min, $width_macros)}]
 if {$width > $width_max} {
@@ -72,6 +72,9 @@ foreach {label value} [list \
   "ABC buffers (um2)" $buffer_area \
   "scan replacement (um2)" $scan_area \
   "macros (um2)" $macro_area \
+  "channel A (um)" [iprx_plan_get channel_a] \
+  "channel B (um)" [iprx_plan_get channel_b] \
+  "column gaps (um)" [iprx_plan_get column_gap] \
   "width for utilization (um)" $width_area \
   "width for macros (um)" $width_macros \
   "width for aspect (um)" $width_min \

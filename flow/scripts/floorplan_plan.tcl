@@ -1,13 +1,14 @@
+# Channel and gap sizes come from the flow configuration.
 set ::iprx_plan [dict create \
   bank_master RM_IHPSG13_1P_2048x64_c2_bm_bist \
   table_master RM_IHPSG13_1P_256x32_c2_bm_bist \
   map_master RM_IHPSG13_1P_256x16_c2_bm_bist \
   fifo_master RM_IHPSG13_2P_512x32_c2_bm_bist \
-  channel_a 160.0 \
-  channel_b 110.0 \
+  channel_a $::env(IPRX_CHANNEL_A) \
+  channel_b $::env(IPRX_CHANNEL_B) \
   tier_gap 10.0 \
-  column_gap 30.0 \
-  strip_logic 100.0 \
+  column_gap $::env(IPRX_COLUMN_GAP) \
+  strip_logic $::env(IPRX_STRIP_LOGIC) \
   strip_gap 20.0 \
   halo 10.0]
 
@@ -73,6 +74,13 @@ proc iprx_plan_strips {} {
   return [list [expr {$table_height + $logic + $gap}] [expr {$fifo_height + $logic + $gap}]]
 }
 
+# Core height: three bank tiers, channel A, the gap between the back-to-back
+# tiers, and channel B.
+proc iprx_plan_height {} {
+  lassign [iprx_master_size [iprx_plan_get bank_master]] bank_width bank_height
+  return [expr {3 * $bank_height + [iprx_plan_get channel_a] + [iprx_plan_get tier_gap] + [iprx_plan_get channel_b]}]
+}
+
 proc iprx_plan_min_width {} {
   lassign [iprx_master_size [iprx_plan_get bank_master]] bank_width bank_height
   lassign [iprx_plan_strips] west east
@@ -124,10 +132,12 @@ proc iprx_plan_macros {core_x0 core_y0 core_x1 core_y1} {
 
   # EAST STRIP
   # The FIFO pins face the east edge, where its SDI side and outputs are; its
-  # top is level with the bottom of channel A. The arrival log sits below it
-  # on the east edge, pins turned west (R270) toward the core.
+  # top is level with the bottom of channel A. It stands a strip gap off the
+  # bank column, so that no sliver of rows is left there, and the spare width
+  # goes to its logic. The arrival log sits below it on the east edge, pins
+  # turned west (R270) toward the core.
   set east_x0 [expr {$core_x1 - $east}]
-  set fifo_x [expr {$core_x1 - [iprx_plan_get strip_logic] - $fifo_height}]
+  set fifo_x [expr {$east_x0 + $gap}]
   set fifo_y [expr {$top_y - [iprx_plan_get channel_a] - $fifo_width}]
   dict set plan [dict get $roles fifo] [list $fifo_x $fifo_y R90]
   dict set plan [dict get $roles arrival] [list [expr {$core_x1 - $table_height}] $bottom_y R270]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] timing_report.tcl]
+source [file join [file dirname [info script]] place_repair.tcl]
 
 # CLOCK GATES
 set block [ord::get_db_block]

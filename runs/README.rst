@@ -1,0 +1,113 @@
+Layout runs
+===========
+
+Each row is one run of the ORFS flow for iprx on IHP SG13G2, with the RTL as
+it stood at the newest file date in ``rtl/``. Timing is core_clk at the slow
+corner (setup) and the fast corner (hold) with placement parasitics and ideal
+clocks, from ``3_5_place_timing.rpt``. Overflow is the total of the global
+route (Metal2 to Metal5) of the placed database. No run has reached detailed
+routing, so there is no DRC count yet. Area is the standard-cell area after
+placement repair, scan flops and buffers included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Gaps / A / B (um)
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - previous flow
+     - 18:23
+     - 30 / 160 / 110
+     - placement, no setup repair
+     - -14.753
+     - -16,579.9
+     - not reported
+     - 237,131
+     - none
+     - 1,100,836
+   * - repair trial
+     - 18:23
+     - 30 / 160 / 110
+     - repair on the previous placement
+     - -4.641
+     - -1,790.4
+     - -0.283
+     - not routed
+     - none
+     - not measured
+   * - before
+     - 19:08
+     - 30 / 160 / 110
+     - placement
+     - -0.907
+     - -0.990
+     - not reported
+     - 185,813
+     - none
+     - 1,085,189
+   * - gaps 90
+     - 19:08
+     - 90 / 160 / 110
+     - placement
+     - 0.028
+     - 0.000
+     - -0.288
+     - 163,571
+     - none
+     - 1,080,916
+   * - gaps 80, channel A 200
+     - 19:08
+     - 80 / 200 / 80
+     - placement
+     - -3.023
+     - -39.983
+     - -0.287
+     - 140,335
+     - none
+     - 1,086,842
+   * - gaps 90, channel A 180
+     - 19:08
+     - 90 / 180 / 90
+     - failed legalization (DPL-0036)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - final
+     - 19:36
+     - 80 / 180 / 90
+     - placement
+     - -0.410
+     - -3.332
+     - -0.287
+     - FINAL_OVERFLOW
+     - none
+     - 1,085,430
+
+The runs that decided something have their own record:
+
+- ``place_repair.rst``: setup repair after detailed placement.
+- ``floorplan.rst``: column gaps, channel heights and soft blockages, judged
+  at global route.
+- ``clean_build.rst``: ``make place early check`` from an empty build folder.
+
+Reproducing
+-----------
+
+.. code-block:: sh
+
+   make place early check        # flow, sign-off --early, floorplan check
+   make place-congestion         # global route by layer and region
+   make place-picture            # build/flow/layout_placed.png
+
+Floorplan settings can be tried without editing the configuration, for
+example ``make place-congestion FLOW_WORK=build/try IPRX_COLUMN_GAP=90``.
