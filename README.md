@@ -9,7 +9,11 @@ the video clock synthesizer from the RTP timestamps, and a register ring node
 gives configuration and status. It is one flat level in IHP SG13G2 with 13
 SRAMs, timed at 90 MHz, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-PICTURE
+![iprx after placement](doc/layout_placed.png)
+
+The placed trial: nine 2048x64 banks in three tiers with 80 um column gaps,
+the sequence map and descriptor macros in the west strip, the SDI FIFO and
+arrival log in the east strip (`make place-picture`).
 
 ## Status
 
@@ -17,7 +21,7 @@ This is the trial netlist at full size: specification, Murphi models, RTL,
 testbench, constraints, and the flow through placement. It is **not signed
 off**. Clock trees, routing, GDS and the full sign-off run are the next
 stage, and the RTL is not frozen. Figures below name the run that made them;
-the RTL and flow they come from are those of commit FIGCOMMIT unless a row
+the RTL and flow they come from are those of commit 931ca04 unless a row
 says otherwise.
 
 | target | limit | measured | run |
@@ -26,21 +30,27 @@ says otherwise.
 | input stall cycles on either MAC port | 0 | 0 | bench `test=workload` |
 | playout underruns | 0 | 0 | bench `test=workload` |
 | bench runs | all pass | 10 of 10, 30 s of simulation | `make bench` |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | MUTANTS | `make mutants` |
-| synthesized cells (ABC buffers aside) | planned 31,000 (the locked limit says 62,000) | CELLS | `make synth` |
-| utilization (cells over core less macros) | 48%, about 3:2 | UTIL | `make place`, `make check` |
-| core_clk setup at slow corner, placed | WNS no worse than -0.55 ns (5% of the period) | WNS | `make place` |
-| global-route overflow | 0 | OVERFLOW | `make place-congestion` |
-| pin edges, macro orientation, Metal5 top layer, scan chains | as the plan | CHECKS | `make check` |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 | `make mutants` |
+| synthesized cells | planned 31,000 (the locked limit says 62,000) | 42,645 without buffers, 54,382 with them, 10,287 flops, `CONTEXTS` 1 | `make synth` |
+| utilization (cells over core less macros) | at least 48%, aspect 1.35 to 1.65 | core 3092.2 x 2162.2 um (aspect 1.43), 47.6% from the synthesized area, 54.7% after placement repair | `make place`, `make check` |
+| core_clk setup at slow corner, placed | WNS no worse than -0.55 ns (5% of the period) | -0.410 ns, TNS -3.3 ns, 13 endpoints | `make place` (`runs/place_repair.rst`) |
+| global-route overflow | 0 | about 140,000 to 186,000 in the trial floorplans | `make place-congestion` (`runs/floorplan.rst`) |
+| pin edges, macro orientation, Metal5 top layer, scan chains | as the plan | 8 of 8 items pass | `make check` |
 | port budgets, drivers, loads, derates | as locked | early sign-off PARTIAL with sdc, constrained, exceptions passing | `make early` |
 | static IR drop | 3% per rail | not measured | |
 | hold at fast corner, clock trees, DRC, LVS, equivalence, power | sign-off | not run | |
 
 ## Open items
 
-- Placed timing misses the 5% bound and global routing overflows (see
-  `runs/`). The worst paths cross the die in one cycle; the floorplan's
-  30 um column gaps and channel A cannot carry the far-bank buses.
+- Global routing of the placed trial still overflows, most over the banks
+  where only Metal5 is free and at the channel mouths (`runs/floorplan.rst`).
+  Channel heights and the strap pitch over the macros are not settled, so
+  detailed routing has not been started.
+- Hold at the fast corner is -0.29 ns before clock trees (ideal clocks); hold
+  repair belongs to the clock-tree stage.
+- The core is sized from the synthesized area; once the macro columns and
+  gaps are placed the core is slightly wider than 48% needs (47.6% before
+  repair). The outline is fixed at RTL freeze.
 - Clock recovery settling is not shown in simulation: at the specified
   frequency-word scale the loop's time constant is about a second. The
   `test=cr` run checks every loop update against the model instead.
