@@ -89,7 +89,7 @@ placement repair, scan flops and buffers included.
      - -0.410
      - -3.332
      - -0.287
-     - FINAL_OVERFLOW
+     - 154,751
      - none
      - 1,085,430
 

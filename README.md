@@ -34,7 +34,7 @@ says otherwise.
 | synthesized cells | planned 31,000 (the locked limit says 62,000) | 42,645 without buffers, 54,382 with them, 10,287 flops, `CONTEXTS` 1 | `make synth` |
 | utilization (cells over core less macros) | at least 48%, aspect 1.35 to 1.65 | core 3092.2 x 2162.2 um (aspect 1.43), 47.6% from the synthesized area, 54.7% after placement repair | `make place`, `make check` |
 | core_clk setup at slow corner, placed | WNS no worse than -0.55 ns (5% of the period) | -0.410 ns, TNS -3.3 ns, 13 endpoints | `make place` (`runs/place_repair.rst`) |
-| global-route overflow | 0 | about 140,000 to 186,000 in the trial floorplans | `make place-congestion` (`runs/floorplan.rst`) |
+| global-route overflow | 0 | 154,751 (final floorplan; 140,335 to 185,813 in the trials) | `make place-congestion` (`runs/floorplan.rst`) |
 | pin edges, macro orientation, Metal5 top layer, scan chains | as the plan | 8 of 8 items pass | `make check` |
 | port budgets, drivers, loads, derates | as locked | early sign-off PARTIAL with sdc, constrained, exceptions passing | `make early` |
 | static IR drop | 3% per rail | not measured | |
