@@ -81,7 +81,11 @@ First review
      - Channel B carries 322 signals in 90 um, more crowded than channel A.
      - medium
      - Channel B at least 110 um, far-bank buses on Metal5 over the tier.
-     - global-route congestion of the trial placement (runs/)
+       The trial global route then showed channel A and the column gaps as
+       the crowded places, so the trial floorplan has channel A 180 um,
+       channel B 90 um and 80 um gaps; routing still overflows (open).
+     - global-route congestion of the trial placements
+       (``runs/floorplan.rst``)
    * - R9
      - With two landing slots taken from 66, only 64 media and 28 FEC slots
        remain for binding.

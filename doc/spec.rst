@@ -167,18 +167,22 @@ The nine 2048x64 macros are 784.5 x 626.7 um with all signal pins along one
 long edge. They stand in three tiers of three:
 
 - top tier, media banks 0 to 2, R0, against the north edge, pins down;
-- channel A, 160 um, with the six media bank controllers;
+- channel A, 180 um, with the six media bank controllers;
 - middle tier, media banks 3 to 5, mirrored, pins up;
 - bottom tier, FEC banks 0 to 2, R0, pins down, 10 um below the middle tier;
-- channel B, 110 um, along the south edge, with the FEC bank controllers.
+- channel B, 90 um, along the south edge, with the FEC bank controllers.
 
-The columns are 30 um apart so that buses to far banks can drop from Metal5
-between them. The west strip holds both receive paths, merge, recovery and
+The columns are 80 um apart so that buses to far banks can drop from Metal5
+between them. The plan had 30 um gaps, channel A at 160 um and channel B at
+110 um; the trial global route overflowed most in the gaps and in channel A,
+so we moved 20 um from channel B to channel A and widened the gaps
+(``runs/floorplan.rst``). Soft blockages keep placement density low in the
+gaps and at the channel mouths. The west strip holds both receive paths, merge, recovery and
 the sequence map and descriptor macros, pins east. The east strip holds
 playout, the SDI FIFO macro with its read port toward the east edge, clock
 recovery, the arrival log, ring node and registers.
 
-The stack sets the core height at 3 x 626.7 + 160 + 110 + 10 = 2,160 um. The
+The stack sets the core height at 3 x 626.7 + 180 + 90 + 10 = 2,160 um. The
 width follows from 48% utilization (standard-cell area over core area less
 macro area) on the synthesized netlist and is recorded in the README with the
 run that measured it. We take "about 3:2" as an aspect ratio from 1.35 to
