@@ -82,16 +82,26 @@ placement repair, scan flops and buffers included.
      - none
      - none
      - none
-   * - final
+   * - final, read registers where placed
      - 19:36
      - 80 / 180 / 90
      - placement
      - -0.410
-     - -3.332
+     - -3.375
      - -0.287
      - 154,751
      - none
-     - 1,085,430
+     - 1,085,425
+   * - final
+     - 19:36
+     - 80 / 180 / 90
+     - placement
+     - -0.207
+     - -0.473
+     - -0.288
+     - 153,697
+     - none
+     - 1,078,351
 
 The runs that decided something have their own record:
 

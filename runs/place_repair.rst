@@ -71,6 +71,47 @@ gates (a ``nor3_2`` driving 0.19 pF at 1.9 ns slew in ``u_merge``) and a
 configuration register across the die. They vary with placement and belong
 to the RTL more than to the flow.
 
+SRAM read registers
+-------------------
+
+On the RTL of 19:36 the final floorplan left core_clk at -0.410 ns
+(TNS -3.375 ns, 13 endpoints), and 10 of the 13 endpoints were read
+registers of one FEC bank (``u_store.g_bank[6].u_bank.dout``). The SRAM
+gives its data 9.5 ns after the clock at the slow corner, and global
+placement had pulled the registers toward their own loads, 8 repeaters
+away from the pins:
+
+.. code-block:: text
+
+   9.506  ^ u_store.g_bank[6].u_bank.u_sram.u_macro/A_DOUT[46]
+   10.861 ^ u_store.g_bank[6].u_bank.dout[46]$_DFF_PN0_/D
+   -0.410   slack (VIOLATED)
+
+``post_global_place.tcl`` now moves every register that takes an SRAM output
+directly to the outside of the halo next to that pin (642 registers), before
+the scan chains are ordered and before repair. The register's own loads then
+have the whole cycle.
+
+.. list-table:: core_clk at the slow corner, RTL of 19:36, final floorplan
+   :header-rows: 1
+
+   * - Run
+     - WNS (ns)
+     - TNS (ns)
+     - Failing endpoints
+   * - registers left where placed
+     - -0.410
+     - -3.375
+     - 13
+   * - read registers at their pins
+     - -0.207
+     - -0.473
+     - 3
+
+The endpoints left are ``u_merge.ev_fec_dropped``, at -0.207 ns from
+``u_merge.loop_seq``, and two bits of the 32-bit ripple chain of
+``u_clock_recovery.delta_stamp`` at -0.134 ns, both inside the RTL.
+
 Not checked
 -----------
 

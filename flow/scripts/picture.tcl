@@ -1,8 +1,8 @@
 read_db $::env(IPRX_PICTURE_DB)
 
 # VIEW
-# Macros with their names, standard cells, soft blockages and the block's pins,
-# without the power grid. A control this release lacks is skipped.
+# Macros, standard cells, soft blockages and the block's pins, without the
+# power grid. A control this release lacks is skipped.
 foreach {control visible} {
   "Nets/Power" false
   "Nets/Ground" false
@@ -27,7 +27,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set box [$bterm getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  add_label -position [list $x $y] -anchor center -color yellow -size 8 "●"
+  add_label -position [list $x $y] -anchor center -color yellow -size 8 "\u25cf"
 }
 
 # A margin keeps the pin markers whole.

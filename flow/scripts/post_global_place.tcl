@@ -13,6 +13,60 @@ if {[llength $problems]} {
   error "illegal macro placement after global placement"
 }
 
+# SRAM READ REGISTERS
+# SRAM read data arrives up to 9.5 ns into the cycle at the slow corner, and
+# global placement pulls the register that takes it toward that register's own
+# loads. Each register fed straight from an SRAM output is moved next to its
+# pin, just outside the halo, before the chains are ordered.
+set halo [ord::microns_to_dbu [iprx_plan_get halo]]
+set read_registers 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+      continue
+    }
+    set load [lindex $loads 0]
+    set register [$load getInst]
+    if {![iprx_is_flop [$register getMaster]] || [[$load getMTerm] getName] ne "D"} {
+      continue
+    }
+    set rect [lindex [lindex [$iterm getGeometries] 0] 1]
+    set x [expr {([$rect xMin] + [$rect xMax]) / 2}]
+    set y [expr {([$rect yMin] + [$rect yMax]) / 2}]
+    set width [[$register getMaster] getWidth]
+    set height [[$register getMaster] getHeight]
+    set edges [list \
+      [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $halo - $width}] $y] \
+      [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $halo}] $y] \
+      [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $halo - $height}]] \
+      [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $halo}]]]
+    set nearest ""
+    foreach {distance place} $edges {
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        lassign $place new_x new_y
+      }
+    }
+    $register setLocation $new_x $new_y
+    incr read_registers
+  }
+}
+puts "sram read registers: $read_registers moved next to their pins"
+
 # SCAN CHAINS
 # Chains 0 to 5 share the core_clk registers in six bands across the core,
 # 6 takes sdi_clk and 7 ring_clk. Each chain runs down the west half of its

@@ -21,7 +21,8 @@ This is the trial netlist at full size: specification, Murphi models, RTL,
 testbench, constraints, and the flow through placement. It is **not signed
 off**. Clock trees, routing, GDS and the full sign-off run are the next
 stage, and the RTL is not frozen. Figures below name the run that made them;
-the RTL and flow they come from are those of commit 931ca04 unless a row
+the RTL and flow they come from are those of the commit that carries this
+README line ("Place SRAM read registers beside their pins") unless a row
 says otherwise.
 
 | target | limit | measured | run |
@@ -32,9 +33,9 @@ says otherwise.
 | bench runs | all pass | 10 of 10, 30 s of simulation | `make bench` |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 | `make mutants` |
 | synthesized cells | planned 31,000 (the locked limit says 62,000) | 42,645 without buffers, 54,382 with them, 10,287 flops, `CONTEXTS` 1 | `make synth` |
-| utilization (cells over core less macros) | at least 48%, aspect 1.35 to 1.65 | core 3092.2 x 2162.2 um (aspect 1.43), 47.6% from the synthesized area, 54.7% after placement repair | `make place`, `make check` |
-| core_clk setup at slow corner, placed | WNS no worse than -0.55 ns (5% of the period) | -0.410 ns, TNS -3.3 ns, 13 endpoints | `make place` (`runs/place_repair.rst`) |
-| global-route overflow | 0 | 154,751 (final floorplan; 140,335 to 185,813 in the trials) | `make place-congestion` (`runs/floorplan.rst`) |
+| utilization (cells over core less macros) | at least 48%, aspect 1.35 to 1.65 | core 3092.2 x 2162.2 um (aspect 1.43), 47.6% from the synthesized area (three banks and two gaps set the width), 54.7% after placement repair | `make place`, `make check` |
+| core_clk setup at slow corner, placed | WNS no worse than -0.55 ns (5% of the period) | -0.207 ns, TNS -0.47 ns, 3 endpoints (eight threads) | `make place` (`runs/place_repair.rst`) |
+| global-route overflow | 0 | 153,697 (final floorplan; 185,813 with the plan's 30 um gaps) | `make place-congestion` (`runs/floorplan.rst`) |
 | pin edges, macro orientation, Metal5 top layer, scan chains | as the plan | 8 of 8 items pass | `make check` |
 | port budgets, drivers, loads, derates | as locked | early sign-off PARTIAL with sdc, constrained, exceptions passing | `make early` |
 | static IR drop | 3% per rail | not measured | |
