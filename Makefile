@@ -5,15 +5,17 @@ export TMPDIR := /tmp
 CONFIG  := signoff/iprx.toml
 JOBS    ?= 8
 
-.PHONY: help bench mutants model early check ci signoff clean
+.PHONY: help bench mutants model early check ci signoff clean \
+        reset-check reset-check-fail reset-check-netlist scan-shift scan-shift-fail
 
 help:
 	@echo "make bench      sign-off groups lock, design and bench"
-	@echo "make mutants    the same with mutants (as in CI)"
+	@echo "make mutants    the same with mutants and coverage (as in CI)"
 	@echo "make model      Murphi models of the slot life cycle and merge loop"
 	@echo "make place      ORFS flow through global placement"
 	@echo "make early      signoff --early on the placed database"
-	@echo "make check      own floorplan and scan target check on the placed database"
+	@echo "make check      own floorplan, scan target and scan shift checks on the placed database"
+	@echo "make reset-check  four-state reset simulation of the RTL (Icarus)"
 	@echo "make ci         what CI runs"
 
 include flow/flow.mk
@@ -23,19 +25,55 @@ bench:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/mutants
 
 model:
 	$(MAKE) -C model/murphi
+
+# RESET
+reset-check:
+	bash scripts/reset_check/reset_check.sh
+
+# Each broken copy of the RTL must fail the check.
+reset-check-fail:
+	bash scripts/reset_check/reset_check.sh --broken read-pointer
+	bash scripts/reset_check/reset_check.sh --broken tready
+
+reset-check-netlist: synth
+	bash scripts/reset_check/reset_check.sh --netlist $(FLOW_RESULTS)/1_2_yosys.v
+
+# SCAN
+# Flushes a pattern through every chain of the final netlist.
+SCAN_SHIFT_DB ?= $(FLOW_FINAL)
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_SHIFT_DB)
+
+# One broken chain at a time must fail alone.
+scan-shift-fail:
+	scripts/scan_shift.sh --selftest $(SCAN_SHIFT_DB)
 
 # LAYOUT
 early: place
 	signoff run $(CONFIG) -j $(JOBS) --early $(FLOW_PLACED) --out build/signoff/early
 
 check: floorplan-check
+	scripts/scan_shift.sh $(FLOW_PLACED)
+
+# SIGN-OFF
+# The whole flow to GDS, then the sign-off command and our own checks. Every
+# step runs, and the target fails at the end if any of them failed.
+SIGNOFF_OUT := build/signoff/iprx
+signoff: finish
+	@status=0; \
+	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory reset-check || status=1; \
+	$(MAKE) --no-print-directory reset-check-netlist || status=1; \
+	$(MAKE) --no-print-directory final-check || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	exit $$status
 
 # CI
-ci: mutants place early check
+ci: mutants reset-check reset-check-fail place early check
 
 clean:
 	rm -rf build/*

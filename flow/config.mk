@@ -49,10 +49,12 @@ export FASTROUTE_TCL = $(IPRX_FLOW)/scripts/fastroute.tcl
 # Channel heights and column gaps are sized from the global-route congestion:
 # channel A carries the most horizontal wiring, and the gaps take the buses of
 # the far banks.
-export IPRX_CHANNEL_A ?= 180
-export IPRX_CHANNEL_B ?= 90
-export IPRX_COLUMN_GAP ?= 80
+export IPRX_CHANNEL_A ?= 210
+export IPRX_CHANNEL_B ?= 106
+export IPRX_COLUMN_GAP ?= 140
 export IPRX_STRIP_LOGIC ?= 100
+# Fixed outline for 48% utilization of the routed cells (runs/first_pass.rst).
+export IPRX_CORE_WIDTH ?= 3310
 export IPRX_TARGET_UTILIZATION = 0.48
 export IPRX_ASPECT_MIN = 1.35
 export IPRX_ASPECT_MAX = 1.65
@@ -82,7 +84,8 @@ export ENABLE_DPO = 0
 # Global placement can leave a few cells over a bank, more than the default
 # 240 um (500 sites) from the nearest row, so legalization may move cells
 # further across.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {600 400}
+export IPRX_MAX_DISPLACEMENT = 600 400
+export DETAIL_PLACEMENT_ARGS = -max_displacement {$(IPRX_MAX_DISPLACEMENT)}
 export POST_DETAIL_PLACE_TCL = $(IPRX_FLOW)/scripts/post_detail_place.tcl
 # Timing repair after detailed placement. The margins allow for routing that
 # placement parasitics do not see. Cells may grow to the given percent of the
@@ -96,9 +99,27 @@ export IPRX_REPAIR_CELL_LIMIT = 65
 export IPRX_REBUFFER_CHAIN_LIMIT = 8
 
 # CLOCK TREE AND REPAIR
+# IHP's fanout limit of 8 binds the tree too. Timing is repaired in our own
+# hook, once the constraints have been read again on the built tree.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# Left to itself the tree builder used sg13g2_buf_16 for all 3,600 buffers
+# (160,000 um2), which the strips could not legalize.
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(IPRX_FLOW)/scripts/pre_cts.tcl
+export IPRX_GATE_FANOUT = 8
+export POST_CTS_TCL = $(IPRX_FLOW)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
+# Signals stay on Metal2 to Metal5. Global routing sees TopMetal1 without
+# capacity (route_layers.tcl), and detailed routing stops at Metal5.
 export PRE_GLOBAL_ROUTE_TCL = $(IPRX_FLOW)/scripts/route_layers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export IPRX_DETAILED_ROUTE_ITERATIONS ?= 30
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  -droute_end_iter $(IPRX_DETAILED_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
+# Fill cells only, since decap cells break Metal1 spacing (M1.b).
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -5,11 +5,13 @@ FLOW_CORES ?= 8
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/iprx/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/iprx/base
 FLOW_PLACED = $(FLOW_RESULTS)/3_place.odb
+FLOW_FINAL = $(FLOW_RESULTS)/6_final.odb
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place place-congestion place-picture synth-stats floorplan-check flow-clean
+.PHONY: synth floorplan place cts route finish place-congestion place-picture route-picture \
+        synth-stats floorplan-check floorplan-check-fail final-check flow-clean
 
 # Each stage writes its database to $(FLOW_RESULTS). The flow copies only
 # flow.sdc, so a change to the shared constraints renews the synthesis
@@ -30,6 +32,19 @@ place: floorplan
 	$(ORFS) place
 	@awk 'NF == 0 {blank++} blank < 2' $(FLOW_REPORTS)/3_5_place_timing.rpt
 
+# Clock trees, then timing repair on the built tree in our hook.
+cts: place
+	$(ORFS) cts
+	@awk 'NF == 0 {blank++} blank < 2' $(FLOW_REPORTS)/4_cts_timing.rpt
+
+# Global and detailed routing with antenna repair, then fill.
+route: cts
+	$(ORFS) route
+
+# Final database, parasitics, reports and the GDS.
+finish: route
+	$(ORFS) finish
+
 # Global route of the placed database for congestion by layer and channel
 # only. The usage maps need the GUI, which runs without a display.
 place-congestion: place
@@ -43,11 +58,27 @@ place-picture: place
 	QT_QPA_PLATFORM=offscreen IPRX_PICTURE_DB=$(FLOW_PLACED) IPRX_PICTURE=$(FLOW_WORK)/layout_placed.png \
 	  IPRX_PICTURE_WIDTH=1000 openroad -gui -no_splash $(FLOW_DIR)/scripts/picture.tcl
 
+# Picture of the routed design.
+route-picture: finish
+	QT_QPA_PLATFORM=offscreen IPRX_PICTURE_DB=$(FLOW_FINAL) IPRX_PICTURE=$(FLOW_WORK)/layout_routed.png \
+	  IPRX_PICTURE_WIDTH=1000 openroad -gui -no_splash $(FLOW_DIR)/scripts/picture.tcl
+
 synth-stats: synth
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/synth_stats.tcl
 
 floorplan-check: place
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl IPRX_CHECK_DB=$(FLOW_PLACED)
+
+# The placed database judged as the final one must fail on utilization.
+floorplan-check-fail: place
+	@if $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl IPRX_CHECK_DB=$(FLOW_PLACED) \
+	    IPRX_CHECK_STAGE=final > $(FLOW_WORK)/floorplan_check_fail.log 2>&1; then \
+	  echo "FAIL  floorplan-check-fail: the placed database passed as final"; exit 1; \
+	fi
+	grep "^FAIL  utilization" $(FLOW_WORK)/floorplan_check_fail.log
+
+final-check: finish
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl IPRX_CHECK_DB=$(FLOW_FINAL) IPRX_CHECK_STAGE=final
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects

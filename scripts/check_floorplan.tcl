@@ -24,9 +24,11 @@ proc um {dbu} {
 }
 
 # UTILIZATION
-# The core is sized for the logic: cells without the buffers and delay cells
-# that the flow adds (ABC buffers are removed at the floorplan). The total
-# with them is given too.
+# Every standard cell but fill counts, over the core less macros. The outline
+# is fixed for 48% on the routed database, so only the final database is held
+# to it. At placement the tree, the clock gate copies and hold repair are
+# still to come (17% more cell area in the first pass), so the placed cells
+# must reach 40%, the target for 20% growth.
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set macro_area 0.0
@@ -37,19 +39,25 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+  } elseif {[regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+    continue
+  } elseif {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}} {
+    set cell_area [expr {$cell_area + $area}]
     if {[regexp {^sg13g2_(buf_|dlygate)} [$master getName]]} {
       set added_area [expr {$added_area + $area}]
-    } else {
-      set cell_area [expr {$cell_area + $area}]
     }
   }
 }
 set free_area [expr {$core_area - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-verdict utilization [expr {abs($utilization - 48.0) <= 3.0}] \
-  [format "logic %.1f%% of the core less macros (target 48 +- 3), %.1f%% with %.0f um2 of buffers" \
-    $utilization [expr {100.0 * ($cell_area + $added_area) / $free_area}] $added_area]
+set stage placed
+if {[info exists ::env(IPRX_CHECK_STAGE)]} {
+  set stage $::env(IPRX_CHECK_STAGE)
+}
+set target [expr {$stage eq "final" ? 48.0 : 48.0 / 1.2}]
+verdict utilization [expr {$utilization >= $target}] \
+  [format "%s cells %.1f%% of the core less macros (at least %.1f), %.0f um2 of them buffers" \
+    $stage $utilization $target $added_area]
 
 # ASPECT
 set aspect [expr {double([$core dx]) / [$core dy]}]

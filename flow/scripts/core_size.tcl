@@ -52,6 +52,13 @@ set width_min [expr {$::env(IPRX_ASPECT_MIN) * $height}]
 set width_max [expr {$::env(IPRX_ASPECT_MAX) * $height}]
 set width_macros [iprx_plan_min_width]
 set width [expr {max($width_area, $width_min, $width_macros)}]
+# At RTL freeze the outline is fixed from the routed netlist.
+if {[info exists ::env(IPRX_CORE_WIDTH)] && $::env(IPRX_CORE_WIDTH) ne ""} {
+  if {$::env(IPRX_CORE_WIDTH) < $width_macros} {
+    error "core width $::env(IPRX_CORE_WIDTH) um is below the [format %.1f $width_macros] um that the macros need"
+  }
+  set width $::env(IPRX_CORE_WIDTH)
+}
 if {$width > $width_max} {
   utl::warn FLW 901 "Core width [format %.1f $width] um exceeds aspect $::env(IPRX_ASPECT_MAX); limited to [format %.1f $width_max] um."
   set width $width_max

@@ -106,9 +106,10 @@ iprx_output ring_clk $scan_budget {scan_out[7]}
 if {$iprx_mode eq "flow"} {
   iprx_input core_clk 0.0 {scan_en test_mode}
   set test_ports [iprx_match ports {scan_en test_mode}]
-  # Static in every sign-off mode, so they are bounded like the resets only to
-  # have their trees built and sized. They reach registers of all three clocks.
-  set_max_delay 11.111 -ignore_clock_latency -from $test_ports
+  # Static in every sign-off mode and switched only by the tester at the
+  # 25 MHz shift clock, so their trees are bounded by the shift period. They
+  # reach registers of all three clocks.
+  set_max_delay 40.0 -ignore_clock_latency -from $test_ports
   # A static input has no hold relation to any clock.
   set_false_path -hold -from $test_ports
 }
@@ -122,8 +123,15 @@ iprx_input ring_clk 0.0 ring_rst_n
 
 set iprx_resets [iprx_match ports {core_rst_n sdi_rst_n ring_rst_n}]
 # The resets are asynchronous and released through synchronizers: bound their
-# wires to one core clock period.
-set_max_delay 11.111 -ignore_clock_latency -from $iprx_resets
+# wires to one core clock period. Only test_mode's bypass of the
+# synchronizers takes a reset port straight to the registers, and then the
+# tester drives every reset at the 25 MHz shift clock, so shift mode and the
+# flow, where test_mode is free, bound them by the shift period.
+if {$iprx_mode in {shift flow}} {
+  set_max_delay 40.0 -ignore_clock_latency -from $iprx_resets
+} else {
+  set_max_delay 11.111 -ignore_clock_latency -from $iprx_resets
+}
 # An asynchronous input has no hold relation to any clock.
 set_false_path -hold -from $iprx_resets
 
