@@ -70,6 +70,7 @@ signoff: finish
 	$(MAKE) --no-print-directory reset-check-netlist || status=1; \
 	$(MAKE) --no-print-directory final-check || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory clock-check-final || status=1; \
 	exit $$status
 
 # CI

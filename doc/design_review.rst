@@ -82,10 +82,12 @@ First review
      - medium
      - Channel B at least 110 um, far-bank buses on Metal5 over the tier.
        The trial global route then showed channel A and the column gaps as
-       the crowded places, so the trial floorplan has channel A 180 um,
-       channel B 90 um and 80 um gaps; routing still overflows (open).
+       the crowded places. Once Metal5 was opened over the SRAMs, the
+       overflow left was vertical, so the frozen outline has channel A
+       210 um, channel B 106 um and 140 um gaps.
      - global-route congestion of the trial placements
-       (``runs/floorplan.rst``)
+       (``runs/floorplan.rst``) and the first full pass
+       (``runs/first_pass.rst``)
    * - R9
      - With two landing slots taken from 66, only 64 media and 28 FEC slots
        remain for binding.

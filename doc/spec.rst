@@ -167,26 +167,44 @@ The nine 2048x64 macros are 784.5 x 626.7 um with all signal pins along one
 long edge. They stand in three tiers of three:
 
 - top tier, media banks 0 to 2, R0, against the north edge, pins down;
-- channel A, 180 um, with the six media bank controllers;
+- channel A, 210 um, with the six media bank controllers;
 - middle tier, media banks 3 to 5, mirrored, pins up;
 - bottom tier, FEC banks 0 to 2, R0, pins down, 10 um below the middle tier;
-- channel B, 90 um, along the south edge, with the FEC bank controllers.
+- channel B, 106 um, along the south edge, with the FEC bank controllers.
 
-The columns are 80 um apart so that buses to far banks can drop from Metal5
-between them. The plan had 30 um gaps, channel A at 160 um and channel B at
-110 um; the trial global route overflowed most in the gaps and in channel A,
-so we moved 20 um from channel B to channel A and widened the gaps
-(``runs/floorplan.rst``). Soft blockages keep placement density low in the
-gaps and at the channel mouths. The west strip holds both receive paths, merge, recovery and
-the sequence map and descriptor macros, pins east. The east strip holds
-playout, the SDI FIFO macro with its read port toward the east edge, clock
-recovery, the arrival log, ring node and registers.
+The columns are 140 um apart. Over a bank only Metal5 is open, so every
+vertical wire between channel A and channel B must pass through a column gap
+or a strip; with 80 um gaps the first global route overflowed on Metal4 over
+the middle and east columns (``runs/first_pass.rst``). Soft blockages keep
+placement density low in the gaps and at the channel mouths. The west strip
+holds both receive paths, merge, recovery and the sequence map and descriptor
+macros, pins east. The east strip holds playout, the SDI FIFO macro with its
+read port toward the east edge, clock recovery, the arrival log, ring node
+and registers.
 
-The stack sets the core height at 3 x 626.7 + 180 + 90 + 10 = 2,160 um. The
-width follows from 48% utilization (standard-cell area over core area less
-macro area) on the synthesized netlist and is recorded in the README with the
-run that measured it. We take "about 3:2" as an aspect ratio from 1.35 to
-1.65.
+The outline is fixed at RTL freeze for 48% utilization (standard-cell area
+but fill over core area less macro area) on the routed netlist, in a
+rectangle of about 3:2, which we take as an aspect ratio from 1.35 to 1.65.
+The stack sets the core height at 3 x 626.7 + 210 + 10 + 106 = 2,206 um
+(2,207.5 um in whole rows), and the width is 3,310.1 um (aspect 1.50). The
+die adds 10 um on each side. The figures that fix the outline are in the
+README and ``runs/first_pass.rst``.
+
+Signals are routed on Metal2 to Metal5. The global router sees TopMetal1
+without capacity, since with Metal5 as its top layer it closes Metal5 over
+every SRAM.
+
+Clock trees
+-----------
+
+Each clock has one tree from its port, built with sg13g2_buf_4 and
+sg13g2_buf_8 and at most eight sinks on a net. The SRAM clock pins and the
+clock gates form the tree builder's macro branch, apart from the registers.
+Every clock gate is copied before the tree is built, once for each group of
+at most eight registers that lie together, so that the gates are leaves of
+the main tree and their enables are timed against nearly the registers'
+clock. The flow reads the constraints again on the built tree, so that port
+budgets count from the mean arrival at the registers.
 
 Power
 -----
@@ -195,6 +213,13 @@ Metal1 rails, TopMetal1 vertical and TopMetal2 horizontal straps, and Metal5
 straps over each SRAM that join its Metal4 supply pins to TopMetal1. The
 block's supply pins are on TopMetal2. Static IR drop must stay within 3% per
 rail.
+
+RTL freeze
+----------
+
+The RTL is frozen with the first routed pass, together with the outline
+above. From here on an RTL change needs a reason from a report, a review or a
+failing test, and the change and its reason are recorded with it.
 
 Later revisions
 ---------------

@@ -116,10 +116,19 @@ export HOLD_SLACK_MARGIN = 0.05
 # Signals stay on Metal2 to Metal5. Global routing sees TopMetal1 without
 # capacity (route_layers.tcl), and detailed routing stops at Metal5.
 export PRE_GLOBAL_ROUTE_TCL = $(IPRX_FLOW)/scripts/route_layers.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# Global routing hands any overflow that is left to the detailed router,
+# which reports what it cannot mend. Thirty congestion passes took five
+# minutes each on the clock nets alone and were not converging.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
-export IPRX_DETAILED_ROUTE_ITERATIONS ?= 30
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-  -droute_end_iter $(IPRX_DETAILED_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
+# The detailed router stops after three passes, and sign-off's routing check
+# lists what it has left.
+export IPRX_DETAILED_ROUTE_ITERATIONS ?= 3
+export PRE_DETAIL_ROUTE_TCL = $(IPRX_FLOW)/scripts/detail_route_layers.tcl
+export DETAILED_ROUTE_ARGS = -droute_end_iter $(IPRX_DETAILED_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
+# Antenna repair reroutes its nets through the overflow that global routing
+# left, and had not finished one round after 20 minutes, so the first pass
+# leaves antennas to sign-off's check.
+export SKIP_ANTENNA_REPAIR = 1
 # Fill cells only, since decap cells break Metal1 spacing (M1.b).
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

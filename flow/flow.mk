@@ -11,7 +11,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
 .PHONY: synth floorplan place cts route finish place-congestion place-picture route-picture \
-        synth-stats floorplan-check floorplan-check-fail final-check flow-clean
+        synth-stats floorplan-check floorplan-check-fail final-check \
+        clock-check clock-check-final clock-check-fail flow-clean
 
 # Each stage writes its database to $(FLOW_RESULTS). The flow copies only
 # flow.sdc, so a change to the shared constraints renews the synthesis
@@ -79,6 +80,35 @@ floorplan-check-fail: place
 
 final-check: finish
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl IPRX_CHECK_DB=$(FLOW_FINAL) IPRX_CHECK_STAGE=final
+
+# CLOCK TREES
+# Insertion delay and skew at the registers and macro clock pins.
+CLOCK_CHECK = openroad -exit -no_splash $(FLOW_ROOT)/scripts/clock_tree.tcl
+CLOCK_CHECK_DIR = $(FLOW_WORK)/clock_check
+
+clock-check: cts
+	@mkdir -p $(CLOCK_CHECK_DIR)
+	IPRX_CLOCK_DB=$(FLOW_RESULTS)/4_1_cts.odb IPRX_CLOCK_SDC=$(FLOW_DIR)/sdc/func.sdc \
+	  IPRX_CLOCK_REPORT=$(CLOCK_CHECK_DIR)/clock_tree.rpt $(CLOCK_CHECK)
+
+clock-check-final: finish
+	@mkdir -p $(CLOCK_CHECK_DIR)
+	IPRX_CLOCK_DB=$(FLOW_FINAL) IPRX_CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  IPRX_CLOCK_SDC=$(FLOW_DIR)/sdc/func.sdc \
+	  IPRX_CLOCK_REPORT=$(CLOCK_CHECK_DIR)/clock_tree_final.rpt $(CLOCK_CHECK)
+
+# The placed database has no tree, so the check must fail on it.
+clock-check-fail: place
+	@mkdir -p $(CLOCK_CHECK_DIR)
+	@IPRX_CLOCK_DB=$(FLOW_PLACED) IPRX_CLOCK_SDC=$(FLOW_DIR)/sdc/func.sdc \
+	  IPRX_CLOCK_REPORT=$(CLOCK_CHECK_DIR)/clock_tree_placed.rpt $(CLOCK_CHECK) \
+	  > $(CLOCK_CHECK_DIR)/clock_tree_placed.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) |^clock_tree:' $(CLOCK_CHECK_DIR)/clock_tree_placed.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  tree_core_clk' $(CLOCK_CHECK_DIR)/clock_tree_placed.log; then \
+	  echo "clock-check-fail: the placed database fails, as it must"; \
+	else \
+	  echo "FAIL  clock-check-fail: the check did not find the missing tree"; exit 1; \
+	fi
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects

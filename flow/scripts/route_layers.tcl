@@ -13,3 +13,28 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 set_global_routing_layer_adjustment TopMetal1 1.0
+
+# CLOCK NET RULES
+# The tree builder gives 2,687 clock nets a wider spacing rule. The global
+# router then gave those rules up one net at a time, each followed by a new
+# round of congestion passes, and had not finished after an hour. Clock nets
+# are routed with the default rule.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "route layers: default rule on $ruled clock nets"
+
+# INCREMENTAL ROUTES
+# The flow's incremental routes after repair stop on any overflow that the
+# first route left (GRT-0116), so they get the same allowance.
+rename global_route iprx_stock_global_route
+proc global_route {args} {
+  if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+    lappend args -allow_congestion
+  }
+  iprx_stock_global_route {*}$args
+}

@@ -123,15 +123,10 @@ iprx_input ring_clk 0.0 ring_rst_n
 
 set iprx_resets [iprx_match ports {core_rst_n sdi_rst_n ring_rst_n}]
 # The resets are asynchronous and released through synchronizers: bound their
-# wires to one core clock period. Only test_mode's bypass of the
-# synchronizers takes a reset port straight to the registers, and then the
-# tester drives every reset at the 25 MHz shift clock, so shift mode and the
-# flow, where test_mode is free, bound them by the shift period.
-if {$iprx_mode in {shift flow}} {
-  set_max_delay 40.0 -ignore_clock_latency -from $iprx_resets
-} else {
-  set_max_delay 11.111 -ignore_clock_latency -from $iprx_resets
-}
+# wires to one core clock period. In shift mode test_mode bypasses the
+# synchronizers, and the same bound then holds from the reset ports to every
+# register.
+set_max_delay 11.111 -ignore_clock_latency -from $iprx_resets
 # An asynchronous input has no hold relation to any clock.
 set_false_path -hold -from $iprx_resets
 
