@@ -53,7 +53,8 @@ export IPRX_CHANNEL_A ?= 210
 export IPRX_CHANNEL_B ?= 106
 export IPRX_COLUMN_GAP ?= 140
 export IPRX_STRIP_LOGIC ?= 100
-# Fixed outline for 48% utilization of the routed cells (runs/first_pass.rst).
+# Outline of the first full pass, sized for the cells expected after the tree
+# (runs/first_pass.rst).
 export IPRX_CORE_WIDTH ?= 3310
 export IPRX_TARGET_UTILIZATION = 0.48
 export IPRX_ASPECT_MIN = 1.35
@@ -121,14 +122,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(IPRX_FLOW)/scripts/route_layers.tcl
 # minutes each on the clock nets alone and were not converging.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
-# The detailed router stops after three passes, and sign-off's routing check
-# lists what it has left.
+# The detailed router stops after its fourth pass (iterations 0 to 3), and
+# sign-off's routing check lists what it has left.
 export IPRX_DETAILED_ROUTE_ITERATIONS ?= 3
 export PRE_DETAIL_ROUTE_TCL = $(IPRX_FLOW)/scripts/detail_route_layers.tcl
 export DETAILED_ROUTE_ARGS = -droute_end_iter $(IPRX_DETAILED_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
 # Antenna repair reroutes its nets through the overflow that global routing
-# left, and had not finished one round after 20 minutes, so the first pass
-# leaves antennas to sign-off's check.
+# left, and had not finished one round after 20 minutes. After detailed
+# routing it starts the router again for each round. The first pass leaves
+# antennas to sign-off's check.
 export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Fill cells only, since decap cells break Metal1 spacing (M1.b).
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

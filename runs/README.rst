@@ -5,8 +5,8 @@ Each row is one run of the ORFS flow for iprx on IHP SG13G2, with the RTL as
 it stood at the newest file date in ``rtl/``. Timing is core_clk at the slow
 corner (setup) and the fast corner (hold) with placement parasitics and ideal
 clocks, from ``3_5_place_timing.rpt``. Overflow is the total of the global
-route (Metal2 to Metal5) of the placed database. No run has reached detailed
-routing, so there is no DRC count yet. Area is the standard-cell area after
+route (Metal2 to Metal5) of the placed database. DRC is the detailed
+router's violation count where a run reached it. Area is the standard-cell area after
 placement repair, scan flops and buffers included.
 
 .. list-table::
@@ -103,12 +103,61 @@ placement repair, scan flops and buffers included.
      - none
      - 1,078,351
 
+   * - final, top layer TopMetal1 without capacity in global routing
+     - 19:36
+     - 80 / 180 / 90
+     - global route of the final placement
+     - -0.207
+     - -0.473
+     - -0.288
+     - 10,532
+     - none
+     - 1,078,351
+   * - gaps 120
+     - 19:36
+     - 120 / 180 / 90
+     - placement
+     - -1.793
+     - -363.460
+     - -0.286
+     - 3,451
+     - none
+     - not measured
+   * - first pass, clock trees
+     - 19:36
+     - 80 / 180 / 90
+     - failed legalization after the tree (DPL-0036)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - first pass, frozen outline
+     - 19:36
+     - 140 / 210 / 106
+     - detailed routing, four passes; no database written
+     - -0.480 (after the tree)
+     - -1.710
+     - 0.047
+     - 2,876
+     - 6,445
+     - 1,329,224
+
+In the last row, timing and area are taken after the clock tree and its
+repair, with propagated clocks and placement parasitics (``4_cts_timing.rpt``),
+and overflow is that of the flow's own global route, with TopMetal1 in range
+without capacity (``first_pass.rst``). The gaps-120 row was placed with the
+core sized from the synthesized area and judged at global route only.
+
 The runs that decided something have their own record:
 
 - ``place_repair.rst``: setup repair after detailed placement.
 - ``floorplan.rst``: column gaps, channel heights and soft blockages, judged
   at global route.
 - ``clean_build.rst``: ``make place early check`` from an empty build folder.
+- ``first_pass.rst``: Metal5 over the SRAMs, clock gate copies, the frozen
+  outline, and the first routed database with its sign-off run.
 
 Reproducing
 -----------
