@@ -113,3 +113,23 @@ Not run
 
 Clock trees, routing, the full sign-off and the Murphi models (``make
 model``, outside CI) are not part of this sequence.
+
+First full pass
+---------------
+
+With the flow of the first full pass (commit 9b32467) the CI sequence also runs
+coverage with the mutants, the four-state reset check and its two broken
+cases, and the scan shift simulation on the placed database. From a clean
+checkout, with an empty HOME and the tools' environment only, ``.ci/run``
+passed in 35 min 29 s; it ran at the lowest priority beside an
+eight-thread detailed route, so it is slower than it would be alone. The
+placed database was the same as the first pass's (41.4% utilization, 115,614
+um2 of buffers, the same chains).
+
+::
+
+  PASS  reset_check            0 failing, core 400, SDI 330 and ring 113 cycles after release
+  PASS  broken read-pointer    check fails on sdi_out_valid without 'rd_ptr  <= '0;'
+  PASS  broken tready          check fails on mac_a_tready in reset without 's_tready <= 1'b0;'
+  PASS  utilization            placed cells 41.4% of the core less macros (at least 40.0), 115614 um2 of them buffers
+  scan_shift: PASS, 0 failed
