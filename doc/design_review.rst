@@ -83,7 +83,7 @@ First review
      - Channel B at least 110 um, far-bank buses on Metal5 over the tier.
        The trial global route then showed channel A and the column gaps as
        the crowded places. Once Metal5 was opened over the SRAMs, the
-       overflow left was vertical, so the frozen outline has channel A
+       overflow left was vertical, so the first full pass has channel A
        210 um, channel B 106 um and 140 um gaps.
      - global-route congestion of the trial placements
        (``runs/floorplan.rst``) and the first full pass

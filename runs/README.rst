@@ -133,7 +133,7 @@ placement repair, scan flops and buffers included.
      - none
      - none
      - none
-   * - first pass, frozen outline
+   * - first pass, 3310 um core
      - 19:36
      - 140 / 210 / 106
      - detailed routing, four passes; no database written
