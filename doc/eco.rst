@@ -107,6 +107,9 @@ the route and the final report and GDS in that folder. ECO 1 starts from
    * - ``flow/scripts/eco_patch.py``
      - computes the patch from the start's synthesized netlist, the dump and
        the ECO synthesized netlist
+   * - ``flow/scripts/eco_check.py``
+     - applies the patch to the dump in memory and compares every end point
+       with the ECO netlist on the 2,048 patterns, before any routing
    * - ``flow/scripts/eco_apply.tcl``
      - applies it to the routed database and routes the changed nets again
    * - ``flow/scripts/eco_count.py``
@@ -144,6 +147,15 @@ access (DRT-1231) clears the wires of the named cells' nets and runs again.
 Antenna repair is off by default (``IPRX_ECO_ANTENNA_ROUNDS``), since the
 routed base has antenna violations of its own and a repair round adds
 diodes across the block.
+
+The patch check stops the target before routing when an end point of the
+patched dump differs from the ECO netlist, a net gets two drivers or a line
+of the patch does not parse. It simulates; it does not prove.
+``make eco-check-fail`` drops the first connection of ECO 1's patch and
+shows the check failing (312 end points differ). On ECO 2's first patch
+(run D's database) it found the 26 registers that sign-off's ``equiv``
+failed: the cone copy took an inverter for a buffer, since both functions
+read one name, and left it out. The copy now keeps inverters.
 
 The count fails above 300 cells added and moved (``ECO_LIMIT``), and
 ``make eco-count-fail`` shows it failing against a start that is not the

@@ -214,6 +214,8 @@ define eco_steps
 	python3 $(FLOW_DIR)/scripts/eco_patch.py --base $(1)/$(ECO_RESULTS)/1_2_yosys.v --start $(2)/eco/start.txt \
 	  --eco $(2)/$(ECO_RESULTS)/1_2_yosys.v --liberty $(ECO_LIBERTY) --prefix $(3) --work $(2)/eco \
 	  --output $(2)/eco/patch.tcl --summary $(2)/eco/summary.json
+	set -o pipefail; python3 $(FLOW_DIR)/scripts/eco_check.py --start $(2)/eco/start.txt --patch $(2)/eco/patch.tcl \
+	  --eco $(2)/$(ECO_RESULTS)/1_2_yosys.v --liberty $(ECO_LIBERTY) | tee $(2)/eco/check.txt
 	rm -f $(2)/$(ECO_RESULTS)/6_1_fill.odb $(2)/$(ECO_RESULTS)/6_1_fill.sdc $(2)/$(ECO_RESULTS)/6_final.*
 	cp $(1)/$(ECO_RESULTS)/6_final.odb $(2)/$(ECO_RESULTS)/6_eco_start.odb
 	cp $(1)/$(ECO_RESULTS)/6_final.sdc $(2)/$(ECO_RESULTS)/6_eco_start.sdc
@@ -247,6 +249,20 @@ eco2-count:
 
 # ECO 1's database counted against the base's placed database, which it does
 # not start from, must fail.
+# The pre-route patch check must fail on a wrong patch: ECO 1's patch with
+# the first of its connections dropped.
+.PHONY: eco-check-fail
+eco-check-fail:
+	awk '/^set ::eco_connect/ {skip = 1; print; next} skip == 1 {skip = 0; next} {print}' \
+	  $(ECO1_WORK)/eco/patch.tcl > $(ECO1_WORK)/eco/patch_bad.tcl
+	@if python3 $(FLOW_DIR)/scripts/eco_check.py --start $(ECO1_WORK)/eco/start.txt \
+	    --patch $(ECO1_WORK)/eco/patch_bad.tcl --eco $(ECO1_WORK)/$(ECO_RESULTS)/1_2_yosys.v \
+	    --liberty $(ECO_LIBERTY) > $(ECO1_WORK)/eco/check_fail.txt; then \
+	  cat $(ECO1_WORK)/eco/check_fail.txt; echo "FAIL  eco-check-fail: a patch without its first connection passed"; exit 1; \
+	fi
+	tail -3 $(ECO1_WORK)/eco/check_fail.txt
+	@echo "eco-check-fail: the patch check fails on a wrong patch, as it must"
+
 eco-count-fail:
 	IPRX_ECO_DB=$(FLOW_PLACED) IPRX_ECO_DUMP=$(ECO1_WORK)/eco/placed.txt $(ECO_DUMP) > $(ECO1_WORK)/eco/placed_dump.log
 	@if python3 $(FLOW_DIR)/scripts/eco_count.py $(ECO1_WORK)/eco/placed.txt $(ECO1_WORK)/eco/final.txt \

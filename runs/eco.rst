@@ -179,14 +179,34 @@ Sign-off on ECO 2's database (``--only equiv,frozen,goals``, out folder
 
 The 26 are the 19 new clock-recovery registers (``holdover``, ``silence``,
 ``tick_count``) and seven ``reg_rdata`` bits (8 to 12, 15 and 31). The nine
-new configuration registers pass. The cause was not found in the time
-available; ``points.txt`` in the check's folder lists the points.
+new configuration registers pass.
+
+Cause, found later: when ``eco_patch.py`` copied a cone, it skipped every
+single-input gate as a buffer, inverters too, since the test read only the
+names in the function. Every register whose copied cone held an inverter
+got the complement there. The copy now skips only gates whose function is
+the input itself. The new pre-route check (``flow/scripts/eco_check.py``,
+``doc/eco.rst``) applied to the old patch reports exactly these 26 end
+points; on the patch computed again with the fix, from the same start dump,
+it passes:
+
+.. code-block:: text
+
+   old patch: eco_check: 24237 end points of the ECO netlist, 0 missing from the patched database, 26 differ
+              FAIL  eco_check: 0 missing, 26 differ, 0 errors
+   new patch: eco_patch: 264 cells added (28 registers), 73 removed, 271 new nets
+              eco_check: 24237 end points of the ECO netlist, 0 missing from the patched database, 0 differ
+              PASS  eco_check: every end point equals the ECO netlist on 2048 patterns
+
+The new patch was not routed on run D's database; ECO 2 runs again on the
+new base.
 
 Not run or open
 ---------------
 
-- ECO 2 fails ``equiv`` on 26 registers and the scan shift on chain 4. It must run again with the chain fix (``make eco2``) once the
-  ``equiv`` failure is understood.
+- ECO 2 failed ``equiv`` on 26 registers (cause found and fixed, see
+  above) and the scan shift on chain 4 (script fixed). Neither fix has been
+  routed on run D's database.
 
 - Antenna repair (``IPRX_ECO_ANTENNA_ROUNDS`` is 0). The base's own 651
   antenna nets remain, and two more in ECO 1.

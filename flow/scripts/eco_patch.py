@@ -37,6 +37,7 @@ def compile_function(text, pins):
     code = compile("(" + expression + ") & MASK", "<liberty>", "eval")
     function = lambda values: eval(code, {"MASK": MASK}, values)
     function.symbolic = compile(expression, "<liberty>", "eval")
+    function.text = expression.strip()
     return function
 
 
@@ -732,7 +733,9 @@ class Patch:
             return self.register_output(name, pin, net)
         master, pins = self.eco.netlist.instances[name]
         cell = self.cells[master]
-        if len(cell.inputs) == 1 and cell.functions[pin].symbolic.co_names == (cell.inputs[0],):
+        # A buffer is skipped; an inverter reads the same single name but is
+        # copied like any other gate.
+        if len(cell.inputs) == 1 and getattr(cell.functions[pin], "text", None) == cell.inputs[0]:
             result = self.realize(pins[cell.inputs[0]], anchor)
             self.memo[net] = result
             return result
