@@ -149,12 +149,15 @@ signoff: repair
 	$(MAKE) --no-print-directory final-check || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory clock-check-final || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory eco1 || status=1; \
-	signoff run signoff/iprx_eco1.toml -j $(JOBS) --out build/signoff/iprx_eco1 || status=1; \
+	signoff run signoff/iprx_eco1.toml -j $(JOBS) --out $(SIGNOFF_OUT)_eco1 || status=1; \
 	scripts/scan_shift.sh build/eco1/results/ihp-sg13g2/iprx/base/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory eco1-views || status=1; \
 	$(MAKE) --no-print-directory eco2 || status=1; \
-	signoff run signoff/iprx_eco2.toml -j $(JOBS) --out build/signoff/iprx_eco2 || status=1; \
+	signoff run signoff/iprx_eco2.toml -j $(JOBS) --out $(SIGNOFF_OUT)_eco2 || status=1; \
 	scripts/scan_shift.sh build/eco2/results/ihp-sg13g2/iprx/base/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory eco2-views || status=1; \
 	exit $$status
 
 # CI

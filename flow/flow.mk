@@ -11,7 +11,7 @@ FLOW_FINAL = $(FLOW_RESULTS)/6_final.odb
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place-global place cts route finish repair antenna-strict views route-congestion-map route-crossings place-congestion place-picture route-picture \
+.PHONY: synth floorplan place-global place cts route finish repair antenna-strict views eco1-views eco2-views route-congestion-map route-crossings place-congestion place-picture route-picture \
         synth-stats floorplan-check-global floorplan-check floorplan-check-fail final-check \
         clock-check clock-check-final clock-check-fail flow-clean
 
@@ -78,16 +78,35 @@ antenna-strict: repair
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF and SDC
-# of the repaired database, with the flow's final report, in one folder.
-FLOW_VIEWS = $(FLOW_WORK)/views
-views: repair
+# of a routed database, with the flow's final report and sign-off's timing
+# and IR reports, in one folder. Each Liberty view is written in a session
+# of its own, since with several corners loaded the fast view takes the
+# slow clock-to-output. Sign-off must have run on the database first.
+# $(1) work folder, $(2) sign-off output folder
+define views_steps
 	for corner in slow typ fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
-	    CORNERS=$$corner IPRX_VIEW_DIR=$(FLOW_VIEWS) || exit 1; \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(1) \
+	    NUM_CORES=$(FLOW_CORES) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
+	    CORNERS=$$corner IPRX_VIEW_DIR=$(1)/views || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef \
-	  $(FLOW_RESULTS)/6_final.sdc $(FLOW_REPORTS)/6_finish.rpt $(FLOW_VIEWS)/
-	ls -l $(FLOW_VIEWS)
+	cp $(1)/$(ECO_RESULTS)/6_final.gds $(1)/$(ECO_RESULTS)/6_final.v $(1)/$(ECO_RESULTS)/6_final.spef \
+	  $(1)/$(ECO_RESULTS)/6_final.sdc $(1)/reports/ihp-sg13g2/iprx/base/6_finish.rpt $(1)/views/
+	@if [ -d $(2)/timing ] && [ -d $(2)/ir ]; then \
+	  rm -rf $(1)/views/signoff && mkdir -p $(1)/views/signoff && cp -r $(2)/timing $(2)/ir $(1)/views/signoff/; \
+	else \
+	  echo "FAIL  views: no sign-off timing and IR reports in $(2)"; exit 1; \
+	fi
+	ls -l $(1)/views
+endef
+
+views: repair
+	$(call views_steps,$(FLOW_WORK),$(SIGNOFF_OUT))
+
+eco1-views:
+	$(call views_steps,$(ECO1_WORK),$(SIGNOFF_OUT)_eco1)
+
+eco2-views:
+	$(call views_steps,$(ECO2_WORK),$(SIGNOFF_OUT)_eco2)
 
 # Global route of the placed database for congestion by layer and channel
 # only. The usage maps need the GUI, which runs without a display.
