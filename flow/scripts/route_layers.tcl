@@ -20,30 +20,30 @@ set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 1.0
 
 # METAL4 OVER THE SRAMS
-# Only Metal5 is open over the SRAMs. The global router already gives Metal4
-# there no capacity, but the detailed router still dropped from Metal5 to
-# Metal4 inside a bank's first routing cell and shorted against the SRAM's
-# own VDD! and VSS! bars (38 of run E's 76 violations). A Metal4 obstruction
-# over every SRAM keeps it out. It is made once per database.
+# A Metal4 obstruction over each SRAM (run E2) closed the gaps between the
+# SRAMs' Metal4 supply bars at the pin edge, and the detailed router then
+# shorted against the obstruction itself (71 of 256 violations after eight
+# passes, with 70 more against the bars). The bars alone, as the LEF draws
+# them, are the router's obstacles: an obstruction left in a database from
+# that run is removed.
 set metal4 [[[ord::get_db] getTech] findLayer Metal4]
-set covered {}
-foreach obstruction [[ord::get_db_block] getObstructions] {
-  if {[[$obstruction getBBox] getTechLayer] eq $metal4} {
-    set box [$obstruction getBBox]
-    lappend covered "[$box xMin] [$box yMin]"
-  }
-}
-set added 0
+set macro_boxes {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    if {"[$box xMin] [$box yMin]" ni $covered} {
-      odb::dbObstruction_create [ord::get_db_block] $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      incr added
-    }
+    lappend macro_boxes "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   }
 }
-puts "route layers: Metal4 obstruction over $added SRAMs"
+set removed 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $metal4 &&
+      "[$box xMin] [$box yMin] [$box xMax] [$box yMax]" in $macro_boxes} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+puts "route layers: Metal4 obstruction removed from $removed SRAMs"
 
 # CLOCK NET RULES
 # The tree builder gives 2,687 clock nets a wider spacing rule. The global
