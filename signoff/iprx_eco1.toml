@@ -5,6 +5,8 @@ patience = 4
 # The database that the ECO 1 script leaves in its own work folder.
 [vars]
 work = "build/eco1"
+# The routed database that the ECO script started from.
+base = "build/flow"
 
 [files]
 synth = "$work/results/ihp-sg13g2/iprx/base/1_2_yosys.v"
@@ -86,7 +88,7 @@ reason = "held stable while the acknowledge is high; the ring node samples it on
 # the pins and the outline stay where they are, and only gates that the
 # script adds or moves may change place.
 [frozen]
-start = "build/flow/results/ihp-sg13g2/iprx/base/6_final.odb"
+start = "$base/results/ihp-sg13g2/iprx/base/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["_*"]
 reason = "synthesized gates carry names that begin with an underscore; the ECO may replace, add and move them, within the 300 cells that the eco_cells goal bounds"

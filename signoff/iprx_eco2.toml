@@ -5,6 +5,8 @@ patience = 4
 # The database that the ECO 2 script leaves in its own work folder.
 [vars]
 work = "build/eco2"
+# The routed database that the ECO script started from.
+base = "build/eco1"
 
 [files]
 synth = "$work/results/ihp-sg13g2/iprx/base/1_2_yosys.v"
@@ -86,7 +88,7 @@ reason = "held stable while the acknowledge is high; the ring node samples it on
 # the pins and the outline stay where they are, and only gates that the
 # script adds or moves may change place.
 [frozen]
-start = "build/eco1/results/ihp-sg13g2/iprx/base/6_final.odb"
+start = "$base/results/ihp-sg13g2/iprx/base/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["_*", "*u_clock_recovery.tick_count*", "*u_clock_recovery.silence*", "*u_clock_recovery.holdover*", "*u_registers.cfg_holdover_*"]
 reason = "synthesized gates carry names that begin with an underscore; the ECO may replace, add and move them, within the 300 cells that the eco_cells goal bounds. The holdover flops are new sinks on existing clock leaves"
