@@ -352,11 +352,17 @@ not yet measured.
 Abstract views
 --------------
 
-``make views`` (``flow/flow.mk``) writes the hand-off views into
-``build/flow/views``. It first runs ``make repair``, which repairs the routed
-database on its extracted parasitics, routes again and writes the final
-report and GDS. It then runs ``flow/scripts/abstract.tcl`` once for each
-corner (slow, typ and fast), each time in an OpenROAD session of its own.
+``make views`` (``flow/flow.mk``) writes the hand-off views of the base
+revision into ``build/flow/views``, and ``make eco1-views`` and ``make
+eco2-views`` those of the ECO revisions into ``build/eco1/views`` and
+``build/eco2/views``. ``make views`` first runs ``make repair``, which
+repairs the routed database on its extracted parasitics, routes again and
+writes the final report and GDS. Each target then runs
+``flow/scripts/abstract.tcl`` once for each corner (slow, typ and fast),
+each time in an OpenROAD session of its own, and copies sign-off's timing
+and IR reports of that revision (``build/signoff/iprx``, ``iprx_eco1``,
+``iprx_eco2``) into ``views/signoff``. It fails if sign-off has not run on
+the revision. ``make signoff`` makes all three.
 
 Every session reads the final database (``6_final.odb``) with the
 functional-mode constraints on the built tree, the final SPEF and
@@ -393,6 +399,9 @@ into every arc.
    * - ``6_finish.rpt``
      - the flow's final report
      - copied
+   * - ``signoff/timing``, ``signoff/ir``
+     - sign-off's timing reports by mode and corner, and its IR drop report
+     - copied from the revision's sign-off run
 
 The corners are those of the kit's Liberty files: slow at 1.08 V and 125 C,
 typ at 1.20 V and 25 C, fast at 1.32 V and -55 C. Each corner has its own
@@ -449,8 +458,8 @@ into the routed database of the revision before it by a database script. Its
 database lives in its own work folder (``build/eco1`` or ``build/eco2``, as
 named in ``signoff/iprx_eco1.toml`` and ``signoff/iprx_eco2.toml``), and its
 views must be made from that folder, never from the base revision's
-``build/flow``. The database scripts are not yet written, so neither
-revision has a database or views.
+``build/flow``. The database scripts are ``make eco1`` and ``make eco2``
+(:doc:`eco`).
 
 State of the block
 ------------------

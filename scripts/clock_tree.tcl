@@ -322,6 +322,27 @@ if {[catch {
   }
   emit ""
 
+  # Spread of the register arrivals at the slow corner, in 0.25 ns bins
+  # from the earliest, to show whether the skew comes from a few outliers.
+  emit "Register arrivals at the slow corner, 0.25 ns bins from the earliest (ns: count)"
+  foreach clock $clocks {
+    if {![info exists times($clock,slow,registers)]} {
+      continue
+    }
+    set values $times($clock,slow,registers)
+    set low [tcl::mathfunc::min {*}$values]
+    set bins [dict create]
+    foreach value $values {
+      dict incr bins [expr {int(($value - $low) / 0.25)}]
+    }
+    set cells {}
+    foreach bin [lsort -integer [dict keys $bins]] {
+      lappend cells [format "%.2f:%d" [expr {$low + 0.25 * $bin}] [dict get $bins $bin]]
+    }
+    emit [format "%-10s %s" $clock [join $cells "  "]]
+  }
+  emit ""
+
   emit "Clock tree cells and nets"
   emit [format "%-10s %7s %9s %6s %6s %7s %8s  %s" clock buffers inverters gates other levels fanout "widest net"]
   foreach clock $clocks {
