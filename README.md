@@ -13,111 +13,88 @@ and scripts on the routed database (`doc/eco.rst`).
 
 ![iprx after routing](doc/layout_routed.png)
 
-Run D on the frozen outline after routing (`make route-picture`): nine
-2048x64 banks in three tiers with 140 um column gaps, channel A across the
-middle with its Metal5 wiring, the sequence map and descriptor macros in the
-west strip, the SDI FIFO and arrival log in the east strip. Run E's global
-route maps are `runs/congestion_metal4.png` and `runs/congestion_metal5.png`.
+Run E2 after the repair stage (`build/flow`): nine 2048x64 banks in three
+tiers with 140 um column gaps, channel A across the middle with its Metal5
+wiring, the sequence map and descriptor macros in the west strip, the SDI
+FIFO and arrival log in the east strip. Run E's global route maps are
+`runs/congestion_metal4.png` and `runs/congestion_metal5.png`.
 
 ## Status
 
-**Not signed off, and release 1.0 is not made.** The only whole sign-off
-run is run 2, on the trial netlist and a 3,310.1 um core (SIGNOFF FAIL, 23
-checks passed, `runs/first_pass.rst`). Every miss stands in
-`signoff/pending`. The RTL is frozen (commit f24c7fb) and so is the outline:
-core 3,384.96 x 2,207.52 um, die 3,405.12 x 2,230.20 um (7.594 mm2, aspect
-1.533).
+**Not signed off, and release 1.0 is not made.** The RTL is frozen (commit
+f24c7fb) and so is the outline: core 3,384.96 x 2,207.52 um, die 3,405.12 x
+2,230.20 um (7.594 mm2, aspect 1.533).
 
-Run E (`runs/route_clean.rst`, commit 1da4aab on run D's placement) is the
-first route on the frozen outline without overflow. Channel A's horizontal
-layers were full, so the global router had stepped nets over the bank edges
-where the SRAMs leave Metal4 no track, and the detailed router shorted them
-against the SRAMs' supply bars. With Metal3 kept at 15% and Metal5 in full
-the global route has no overflow (30 passes), and fifteen detailed-routing
-passes left 76 violations, against run D's 3,298. Half of those are Metal4
-shorts inside the banks' pin edge, which a Metal4 obstruction over the SRAMs
-now keeps the router from (commit 34e1ad6, not yet routed). Antenna repair
-after detailed routing then needed 1,238 diodes and a whole new route, so
-the run was stopped there and its database was not written. Repair now runs
-after global routing (commit 8b3e5e6): on run E2, from the same tree, it
-took the global route's 698 antenna violations to none with 576 jumpers and
-809 diodes, and run E2's detailed route was still running when this was
-written. Neither run has been through sign-off.
+The base figures below come from run E2 (`runs/route_e2.rst`): run E's tree
+and global route with antenna repair after global routing (flow of commit
+8b3e5e6), a detailed route of fifteen passes, and then the repair stage of
+commit 8d49791 on the extracted routed database. Sign-off ran on that
+database in full (`signoff run signoff/iprx.toml -j 8`, commit @@SIGNOFF_COMMIT@@).
+It is the first whole sign-off run on the frozen outline.
 
-Each figure in the table names the run that made it. Run 2 is the last
-whole sign-off. Run D (`runs/route_repair.rst`) had sign-off's layout and
-timing checks only, and run E stopped before its database. The ECO columns
-are from the ECO scripts on run D's database (`runs/eco.rst`).
+The ECO columns come from the ECO scripts of this commit, run on run E2's
+routed database before its repair stage (`build/base_pre`), because the
+repair stage was still running. Their sign-off runs took the checks named
+in the table (`--only`), with the frozen start set to that database
+(`-D base=build/base_pre`). `make signoff` starts them from the repaired
+base instead; that order has not run.
 
-| target | limit | base | ECO 1 | ECO 2 |
+| target | limit | base (run E2) | ECO 1 | ECO 2 |
 |---|---|---|---|---|
 | rebuild of one lost packet by one context | at most 2,400 cycles | 2,038 (bench `test=workload`) | 2,038 (`make eco1-bench`) | 2,038 (`make eco2-bench`) |
 | input stall cycles, playout underruns | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| bench runs on RTL | all pass | 12 of 12 (17 items, commit 8bc7db9) | 12 of 12 with `test=errors,then=header` | 12 of 12 with `test=contention,then=holdover` |
-| bench on both netlists | all pass | gatesim 20 of 20 in run 2 | not run | not run |
-| mutants caught (all / control) | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%), commit 8bc7db9; 16 and 111 proved by `make proofs` | 28 of 30 / 19 of 20 (`make eco1-mutants`, commit 380a838, before the patches were rebased) | 28 of 30 / 19 of 20 (`make eco2-mutants`, the same) |
-| line and branch coverage | 90% | 98.8% / 97.5% | 98.8% / 97.5% | 98.8% / 97.5% |
-| equivalence to the synthesized netlist and the RTL | proved | proved in run 2 | proved on run D (`equiv` 6 of 6, `rtl` passed) | **fails**: 26 registers differ (the 19 new clock-recovery flops and 7 `reg_rdata` bits) |
-| cells added or moved by the ECO | at most 300 | - | 4 added, 1 removed, 0 moved (own count and sign-off's) | 247 added (28 flops), 73 removed, 0 moved; `frozen` passes |
-| clock-domain crossings | listed schemes | 7 of 7 (run 2) | 7 of 7 | not run |
-| utilization, aspect | 48% at RTL freeze, 1.35 to 1.65 | 50.1% final (run D), aspect 1.533 | not measured | not measured |
-| global-route overflow | 0 | 0 (run E), 1,554 (run D) | - | - |
-| routing | no violation, open or short | router 76 (run E, not signed off); sign-off 3,580 markers, 1,339 shorted pairs (run D) | 3,583 markers, 1,351 shorted pairs (run D's base had 3,580 and 1,339) | not run (8,305 router violations after one pass) |
-| setup, slow corner | WNS 0 | 0.000 at global route after repair (run E); -2.980 ns, 912 endpoints (run D, sign-off) | -1.89 ns (ORFS final report on run D) | not run |
-| hold, every corner | WNS 0 | +0.050 at global route (run E); -0.108 ns slow, 16 endpoints (run D) | not run | not run |
-| clock-pin slew at typical | 150 ps | 295.8 ps, 23 pins (run D) | not run | not run |
-| register skew, core_clk at slow | 0.5 ns (own bound) | 1.953 ns on run E's tree, 1.222 ns routed (run D) | - | - |
-| slew, capacitance, fanout | Liberty's limits | 74, 47 and 1 pins (run D); ring_clk root split to 8 (run E) | not run | not run |
-| antennas | none | 0 after global routing (run E2, detailed route not finished); 653 after run E's detailed route, 651 in run D | 653 | not run |
-| DRC and LVS | clean | 751 markers and 153 shorted nets (run 2) | not run | not run |
-| static IR drop | 3% per rail | 0.20% VDD, 0.21% VSS (run 2, fed at the TopMetal2 pins) | not run | not run |
-| power on the workload | reported | 63.7 mW (run 2, typical) | not run | not run |
-| scan shift through every chain | all 8 | 8 of 8 on run 2's netlist and run D's global placement | 8 of 8, 10,287 registers | **fails** on chain 4 (four new flops took one scan input; fixed in the script, not yet rerun) |
+| bench runs on RTL | all pass | 17 of 17 items (sign-off `bench`, run E2) | 12 of 12 with `test=errors,then=header` | 12 of 12 with `test=contention,then=holdover` |
+| bench on both netlists | all pass | @@GATESIM@@ | not run | not run |
+| mutants caught (all / control) | 85% / 70% | @@MUTANTS@@; 16 and 111 proved by `make proofs` | 28 of 30 / 19 of 20 (`make eco1-mutants`, commit 380a838, before the patches were rebased) | 28 of 30 / 19 of 20 (`make eco2-mutants`, the same) |
+| line and branch coverage | 90% | passed, 3 of 3 items (run E2) | 98.8% / 97.5% | 98.8% / 97.5% |
+| equivalence to the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` @@RTL@@ | `equiv` 6 of 6, `rtl` 6 of 6 | @@ECO2_EQUIV@@ |
+| cells added or moved by the ECO | at most 300 | - | 4 added, 1 removed, 0 moved; `frozen` 7 of 7 | @@ECO2_CELLS@@ |
+| clock-domain crossings | listed schemes | 7 of 7 | 7 of 7 | @@ECO2_CROSS@@ |
+| utilization, aspect | 48% at RTL freeze, 1.35 to 1.65 | 50.1% final, aspect 1.533 (own check) | not measured | not measured |
+| global-route overflow | 0 | 0 | - | - |
+| routing | no violation, open or short | @@ROUTING@@ | 75 markers, 41 shorts (start database: run E2 before repair) | @@ECO2_ROUTING@@ |
+| setup, slow corner | WNS 0 | func -2.760 ns (760 endpoints, 375.7 ns), shift -1.685 ns (249) | not run | not run |
+| hold, every corner | WNS 0 | -0.142 / -0.067 / -0.039 ns at slow / typical / fast, one endpoint | not run | not run |
+| clock-pin slew at typical | 150 ps | 261.5 ps, 26 of 10,287 pins | not run | not run |
+| register skew, core_clk at slow | 0.5 ns (own bound) | 1.461 ns (3.312 to 4.773 ns, own check on the SPEF) | - | - |
+| slew, capacitance, fanout | Liberty's limits | 43 slew pins (worst 2.972 ns), 19 / 16 / 14 capacitance pins at slow / typical / fast, fanout met | not run | not run |
+| antennas | none | 15 nets, ratios 213 to 409 against 200 | 169 nets (start database before repair) | @@ECO2_ANT@@ |
+| DRC and LVS | clean | @@DRCLVS@@ | not run | not run |
+| static IR drop | 3% per rail | @@IR@@ | not run | not run |
+| power on the workload | reported | @@POWER@@ | not run | not run |
+| scan shift through every chain | all 8 | 8 of 8, 10,287 registers (own check) | 8 of 8, 10,287 registers | @@ECO2_SCAN@@ |
 | four-state reset check | all control outputs known | RTL and synthesized netlist | not run | not run |
 
 ## Open items
 
-- Routing. Run E2 (antenna repair after global routing, Metal4 obstruction
-  over the SRAMs) has to finish its route; then `make repair` and the whole
-  sign-off. Run E's 76 router violations were 38 Metal4 shorts with the
-  SRAMs' supply bars and 38 shorts and spacing markers between signal nets.
-- Antennas. No detailed-routed database has had its antennas repaired;
-  run E2's repair after global routing has to hold through its detailed
-  route. The kit's
-  deck made stricter for the SRAM pins (`make antenna-strict`) found 7,410
-  markers (1,704 gates on the Metal5 ratio) in run D's GDS, which had no
-  repair; it took 52 minutes.
-- Clock tree. Clustering the macro sinks like registers cut the register
-  spread from 1.96 to 1.20 ns in the tree builder's output, but the
-  legalizer then moved 41 clock buffers up to 534 um, which the builder had
-  placed over the banks and in the 10 um gap between the middle and bottom
-  tiers, and the spread returned to 1.95 ns. Hard blockages over the bank
-  stacks did not keep the builder out. Bank 7's `read_done` is the latest
-  register in every tree.
-- Setup and electrical limits on the routed database. `make repair` repairs
-  on the extracted parasitics; on run D's database it took setup from
-  -1.886 to -0.190 ns by resizing 140 cells and fixed hold with 236 buffers
-  (repair only; the reroute ran one pass as a test of the script).
-- DRC, LVS, power, IR, gate simulation and the decks have not run on the
-  frozen outline.
-- ECOs. ECO 1 is a 4-cell patch on run D's database with its equivalence
-  to the synthesized netlist and the RTL, frozen, structure, crossings and
-  placement checks passing (`runs/eco.rst`). ECO 2's 247-cell patch fails
-  sign-off's `equiv` on 26 registers, the new clock-recovery flops and seven
-  `reg_rdata` bits, for a cause not yet found, and its scan chain 4 was
-  broken by four new flops that took one scan input (the script is fixed,
-  the database not rebuilt). Neither ECO has been through timing, power or
-  the decks, and neither has run on a routed base without shorts. The views
-  script (`make views`) has run only as a test on run D's database, where
-  the three Liberty views differ as they should (clock to `sdi_out_data[0]`
-  0.76, 1.13 and 1.79 ns at fast, typical and slow) and the abstract LEF
-  was written; no hand-off database exists yet.
+- Routing. Nearly every router violation lies in one band: the top 5.5 um
+  of the middle tier's banks at channel A, where their Metal2 pins face the
+  channel and their Metal4 supply bars begin. Nets that the global router
+  sends over the banks on Metal5 drop to those pins there, and the band has
+  too few legal places for their vias. A Metal4 obstruction over the SRAMs
+  made it worse (71 shorts with the obstruction itself) and was removed.
+  The next step is at the cause: fewer nets reaching that edge from above,
+  by keeping the global router's Metal5 demand over the middle tier's pin
+  edge low, or a wider channel A inside the frozen outline.
+- Setup. The repair stage's own figure after repair was -0.016 ns, but the
+  routed result is -2.760 ns at sign-off. Repair ran with wire-load
+  estimates on the nets it changed (EST-0027), and the legalizer moved its
+  buffers up to 372 um. Both must be fixed before another repair round.
+- Clock tree. The routed core_clk skew is 1.461 ns against our bound of
+  0.5 ns. Three attempts did not close it (no trees below the gate copies,
+  macro sinks clustered like registers, hard blockages over the bank
+  stacks); the builder places buffers over the banks and in the tier gap,
+  and the legalizer moves them up to 534 um. 26 clock pins exceed 150 ps at
+  typical.
+- Antennas. 15 nets remain after one repair round on the routed database,
+  with ratios of 213 to 409 against 200. The
+  strict deck for the SRAM pins @@STRICT@@.
+- ECO 2 on the fixed patch script: @@ECO2_OPEN@@
+- Neither ECO has been through timing, power, IR or the decks, and `make
+  views` has not run on any revision in this state.
 - Mutant 6 (bank 1's read order stuck toward recovery) is caught by `make
   store-check-fail` but not by the sign-off's own mutant runs, which cannot
-  reach inside the store. A test at the ports would need the length of a
-  rebuild to the cycle.
-- CI took 27.2 minutes against the 20-minute aim (commit 9891903, on a
-  loaded machine).
+  reach inside the store.
 - The lock's `cells = 62000` is twice the requirements' planned 31,000
   cells; the context count follows the requirements (`doc/spec.rst`).
 
