@@ -213,6 +213,16 @@ placement repair, scan flops and buffers included.
      - 0
      - 76
      - not measured
+   * - run E2: antenna repair at global route, then the repair stage
+     - 19:36
+     - 140 / 210 / 106
+     - repair stage and whole sign-off
+     - -2.760
+     - -375.7
+     - -0.142
+     - 0
+     - 59
+     - 1,381,600
 
 In the row "first pass, 3310 um core", timing and area are taken after the
 clock tree and its repair, with propagated clocks and placement parasitics
@@ -229,7 +239,9 @@ the two rows on run D's tree that stop at global route, timing is the
 flow's on global-route parasitics, core_clk setup and hold at the slow
 corner, before repair where repair did not finish and after it otherwise.
 Run E's row is the same: setup, TNS and hold after repair on global-route
-parasitics, DRC the router's count after its last pass.
+parasitics, DRC the router's count after its last pass. Run E2's row is sign-off's: setup and TNS of the func mode at
+slow, hold at slow, DRC the routing check's markers and the area its
+cell area.
 
 The runs that decided something have their own record:
 
@@ -248,7 +260,10 @@ The runs that decided something have their own record:
   flow's 30 passes (no overflow), macro sinks clustered like registers,
   the Metal4 obstruction over the SRAMs, the repair stage on the routed
   database, and the antenna repair that moved to global routing.
-- ``eco.rst``: both ECO scripts on run D's routed database.
+- ``route_e2.rst``: run E2, with antenna repair after global routing, the
+  Metal4 obstruction that was removed again, the repair stage and the whole
+  sign-off run.
+- ``eco.rst``: both ECO scripts on run D's routed database and on run E2's.
 
 Reproducing
 -----------

@@ -201,15 +201,106 @@ it passes:
 The new patch was not routed on run D's database; ECO 2 runs again on the
 new base.
 
+On run E2's routed database
+---------------------------
+
+Both ECOs ran again with the fixed patch script, from run E2's routed
+database before its repair stage (``build/base_pre``, a copy of
+``6_final_routed.odb`` with the synthesized netlist), because the repair
+stage was still running. The commands were ``make eco1
+FLOW_WORK=build/base_pre ECO_CORES=4`` and ``make eco2 ECO_CORES=4``. The
+pre-route patch check passed on both patches before any routing:
+
+.. code-block:: text
+
+   ECO 1: eco_patch: 4 cells added (0 registers), 1 removed, 4 new nets
+          eco_check: 24181 end points of the ECO netlist, 0 missing from the patched database, 0 differ
+          eco: 11 nets changed, 70724 cells kept in place
+          PASS  eco_cells: 4 added and moved, limit 300
+   ECO 2: eco_patch: 264 cells added (28 registers), 74 removed, 271 new nets
+          eco_check: 24237 end points of the ECO netlist, 0 missing from the patched database, 0 differ
+          eco: 516 nets changed, 70654 cells kept in place
+          PASS  eco_cells: 264 added and moved, limit 300
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - start (run E2 before repair)
+     - ECO 1
+     - ECO 2
+   * - router violations after each pass
+     - 113
+     - 217, 125, 105, 75
+     - 5,585, 2,105, 2,031, 334
+   * - antenna nets (check_antennas)
+     - 168
+     - 169
+     - 176
+
+ECO 1's sign-off (``--only size,equiv,rtl,structure,crossings,frozen,
+placement,routing,antenna,goals -D base=build/base_pre``, 3 jobs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size, placement, structure, crossings
+     - PASS
+   * - equiv
+     - PASS, 6 of 6 (104 s)
+   * - rtl
+     - PASS, 6 of 6 (1,742 s)
+   * - frozen
+     - PASS, 7 of 7 (one allowed change)
+   * - routing
+     - FAIL, 4 of 9: 75 markers (Metal4 shorts 48, Metal5 shorts 22,
+       Metal3 shorts 3, Metal5 spacing 2) and 41 shorts, in the band at the
+       middle tier's pin edge as in the base (``runs/route_e2.rst``)
+   * - antenna
+     - FAIL, 169 nets, as the start database
+   * - goals
+     - ERROR: ``eco_cells`` passes, the bench figures were not measured in
+       this run
+   * - ``scripts/scan_shift.sh``
+     - PASS, 8 chains, all 10,287 scan registers
+
+ECO 2's sign-off (``--only size,equiv,rtl,structure,crossings,frozen,
+placement,routing,antenna``, 4 jobs, start ``build/eco1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size, placement, structure, crossings
+     - PASS
+   * - equiv
+     - PASS, 6 of 6 (132 s); the 26 registers of the first patch now match
+   * - rtl
+     - @@ECO2_RTL@@
+   * - frozen
+     - PASS, 7 of 7 (28 new flops on the clock tree, 73 placement changes,
+       all allowed)
+   * - routing
+     - FAIL, 4 of 12: 319 markers and 117 shorts. 156 markers lie around
+       the new cells in the east strip (Metal2 shorts and spacing at
+       x = 3,130 um), 152 in the base's band at the middle tier's pin edge,
+       11 elsewhere. The script's route stops after four passes
+       (``IPRX_ECO_ROUTE_ITERATIONS``), and its last pass had 334.
+   * - antenna
+     - FAIL, 176 nets (169 in ECO 1)
+   * - ``scripts/scan_shift.sh``
+     - PASS, 8 chains, all 10,315 scan registers; chain 4's fault is gone
+
 Not run or open
 ---------------
 
-- ECO 2 failed ``equiv`` on 26 registers (cause found and fixed, see
-  above) and the scan shift on chain 4 (script fixed). Neither fix has been
-  routed on run D's database.
-
-- Antenna repair (``IPRX_ECO_ANTENNA_ROUNDS`` is 0). The base's own 651
-  antenna nets remain, and two more in ECO 1.
-- The detailed router leaves about 3,300 violations, as in the base.
-- Timing, power, IR and the decks were not run on either ECO.
-- Run E's database was not ready, so neither ECO has run on it.
+- Both ECOs on run E2 started from the database before its repair stage,
+  not from the repaired base that ``make signoff`` uses.
+- Antenna repair (``IPRX_ECO_ANTENNA_ROUNDS`` is 0): the start database's
+  168 antenna nets remain, and ECO 1 and ECO 2 add 1 and 7.
+- ECO 2's route needs more passes than the script gives it.
+- Timing, power, IR, gate simulation and the decks were not run on either
+  ECO, nor ``make eco1-views`` and ``make eco2-views``.

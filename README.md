@@ -29,7 +29,7 @@ The base figures below come from run E2 (`runs/route_e2.rst`): run E's tree
 and global route with antenna repair after global routing (flow of commit
 8b3e5e6), a detailed route of fifteen passes, and then the repair stage of
 commit 8d49791 on the extracted routed database. Sign-off ran on that
-database in full (`signoff run signoff/iprx.toml -j 8`, commit @@SIGNOFF_COMMIT@@).
+database in full (`signoff run signoff/iprx.toml -j 8`, commit c505ab8).
 It is the first whole sign-off run on the frozen outline.
 
 The ECO columns come from the ECO scripts of this commit, run on run E2's
@@ -44,25 +44,25 @@ base instead; that order has not run.
 | rebuild of one lost packet by one context | at most 2,400 cycles | 2,038 (bench `test=workload`) | 2,038 (`make eco1-bench`) | 2,038 (`make eco2-bench`) |
 | input stall cycles, playout underruns | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 | bench runs on RTL | all pass | 17 of 17 items (sign-off `bench`, run E2) | 12 of 12 with `test=errors,then=header` | 12 of 12 with `test=contention,then=holdover` |
-| bench on both netlists | all pass | @@GATESIM@@ | not run | not run |
-| mutants caught (all / control) | 85% / 70% | @@MUTANTS@@; 16 and 111 proved by `make proofs` | 28 of 30 / 19 of 20 (`make eco1-mutants`, commit 380a838, before the patches were rebased) | 28 of 30 / 19 of 20 (`make eco2-mutants`, the same) |
+| bench on both netlists | all pass | gatesim 24 of 24 (run E2) | not run | not run |
+| mutants caught (all / control) | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%), run E2; survivors 6 and 16; 16 and 111 proved by `make proofs` | 28 of 30 / 19 of 20 (`make eco1-mutants`, commit 380a838, before the patches were rebased) | 28 of 30 / 19 of 20 (`make eco2-mutants`, the same) |
 | line and branch coverage | 90% | passed, 3 of 3 items (run E2) | 98.8% / 97.5% | 98.8% / 97.5% |
-| equivalence to the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` @@RTL@@ | `equiv` 6 of 6, `rtl` 6 of 6 | @@ECO2_EQUIV@@ |
-| cells added or moved by the ECO | at most 300 | - | 4 added, 1 removed, 0 moved; `frozen` 7 of 7 | @@ECO2_CELLS@@ |
-| clock-domain crossings | listed schemes | 7 of 7 | 7 of 7 | @@ECO2_CROSS@@ |
+| equivalence to the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 6 of 6 (run E2) | `equiv` 6 of 6, `rtl` 6 of 6 | @@ECO2_EQUIV@@ |
+| cells added or moved by the ECO | at most 300 | - | 4 added, 1 removed, 0 moved; `frozen` 7 of 7 | 264 added (28 flops), 74 removed, 0 moved; `frozen` 7 of 7 |
+| clock-domain crossings | listed schemes | 7 of 7 | 7 of 7 | 7 of 7 |
 | utilization, aspect | 48% at RTL freeze, 1.35 to 1.65 | 50.1% final, aspect 1.533 (own check) | not measured | not measured |
 | global-route overflow | 0 | 0 | - | - |
-| routing | no violation, open or short | @@ROUTING@@ | 75 markers, 41 shorts (start database: run E2 before repair) | @@ECO2_ROUTING@@ |
+| routing | no violation, open or short | 59 markers (Metal4 shorts 51, Metal5 shorts 6, Metal5 spacing 2) and 29 shorts, all but two at the middle tier's pin edge; router's own count 128 | 75 markers, 41 shorts (start database: run E2 before repair) | 319 markers and 117 shorts after the script's four router passes: 156 around the new cells in the east strip, 152 in the base's band at the middle tier's pin edge |
 | setup, slow corner | WNS 0 | func -2.760 ns (760 endpoints, 375.7 ns), shift -1.685 ns (249) | not run | not run |
 | hold, every corner | WNS 0 | -0.142 / -0.067 / -0.039 ns at slow / typical / fast, one endpoint | not run | not run |
 | clock-pin slew at typical | 150 ps | 261.5 ps, 26 of 10,287 pins | not run | not run |
 | register skew, core_clk at slow | 0.5 ns (own bound) | 1.461 ns (3.312 to 4.773 ns, own check on the SPEF) | - | - |
 | slew, capacitance, fanout | Liberty's limits | 43 slew pins (worst 2.972 ns), 19 / 16 / 14 capacitance pins at slow / typical / fast, fanout met | not run | not run |
-| antennas | none | 15 nets, ratios 213 to 409 against 200 | 169 nets (start database before repair) | @@ECO2_ANT@@ |
+| antennas | none | 15 nets, ratios 213 to 409 against 200 | 169 nets (start database before repair) | 176 nets (168 in the start database before ECO 1) |
 | DRC and LVS | clean | @@DRCLVS@@ | not run | not run |
-| static IR drop | 3% per rail | @@IR@@ | not run | not run |
-| power on the workload | reported | @@POWER@@ | not run | not run |
-| scan shift through every chain | all 8 | 8 of 8, 10,287 registers (own check) | 8 of 8, 10,287 registers | @@ECO2_SCAN@@ |
+| static IR drop | 3% per rail | 0.28% VDD, 0.20% VSS (run E2, fed at the TopMetal2 pins) | not run | not run |
+| power on the workload | reported | 66.5 mW (run E2, typical, the workload's activity) | not run | not run |
+| scan shift through every chain | all 8 | 8 of 8, 10,287 registers (own check) | 8 of 8, 10,287 registers | 8 of 8, 10,315 registers |
 | four-state reset check | all control outputs known | RTL and synthesized netlist | not run | not run |
 
 ## Open items
@@ -88,8 +88,8 @@ base instead; that order has not run.
   typical.
 - Antennas. 15 nets remain after one repair round on the routed database,
   with ratios of 213 to 409 against 200. The
-  strict deck for the SRAM pins @@STRICT@@.
-- ECO 2 on the fixed patch script: @@ECO2_OPEN@@
+  strict deck for the SRAM pins (`make antenna-strict`'s deck, run by hand on run E2's GDS in 42 minutes) found 186 markers, all Ant.b, against 7,410 on run D's unrepaired GDS.
+- ECO 2 on the fixed patch script: `equiv` now passes (6 of 6), and so do `frozen` and the scan shift (10,315 registers on 8 chains). Its route, limited to four passes, leaves 319 markers and 117 shorts, 156 of the markers around the new cells in the east strip and 152 in the base's band; more passes (`IPRX_ECO_ROUTE_ITERATIONS`) are the next step.
 - Neither ECO has been through timing, power, IR or the decks, and `make
   views` has not run on any revision in this state.
 - Mutant 6 (bank 1's read order stuck toward recovery) is caught by `make
