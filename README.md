@@ -102,7 +102,17 @@ base instead; that order has not run.
 
 - Global-route overflow: none on run E's tree (was 1,554), see above.
 - The ring_clk root's fanout: the tree hook splits any buffered clock net
-  with more than eight loads (32 to 4 x 8 on run E).
+  with more than eight loads (32 to 4 x 8 on run E); sign-off's fanout
+  check passes on run E2.
+- ECO 2's equivalence: the patch script's cone copy took inverters for
+  buffers. With that fixed, sign-off's `equiv` passes on ECO 2 (run E2), and
+  a new pre-route check (`flow/scripts/eco_check.py`, with `make
+  eco-check-fail`) would have caught the first patch's 26 registers.
+- ECO 2's scan chain 4: 8 of 8 chains shift on ECO 2's database.
+- The first whole sign-off on the frozen outline (run E2): bench, coverage,
+  mutants, gate simulation, equivalence, crossings, power, IR and the grid
+  pass. Router markers fell from 3,580 (run D) to 59, antenna nets from 651
+  to 15, LVS shorts to 1.
 - A long SDI reset in mid-stream (`test=sdi_reset`, 66 packet times): the
   stream restarts 13.3 packet times after it, and the RTL needed no change.
 - Reads of words still in the recovery write queue: `make store-check`
@@ -114,7 +124,8 @@ base instead; that order has not run.
 - ECO patches, benches, specification text and review rows E1 to E16; the
   database scripts that carry them into the routed database (`make eco1`,
   `make eco2`) with their own cell count.
-- CI goes through global placement only, 27.2 minutes instead of 46.7.
+- CI goes through global placement only. The last landed CI run took
+  1,315 s (21.9 minutes, commit a793d4b), against 46.7 minutes before.
 
 ## Layout of the repository
 
@@ -155,10 +166,10 @@ base instead; that order has not run.
 | `make place` | ORFS flow through placement with our hooks |
 | `make cts`, `make route`, `make finish` | clock trees, routing, and the final database with its GDS |
 | `make repair` | repair on the extracted routed database, incremental global and detailed routing, one antenna round, fill, final report and GDS again |
-| `make views` | hand-off views of the repaired database: Liberty at slow, typical and fast (one session each), abstract LEF, GDS, netlist, SPEF, SDC and the final report in `build/flow/views` |
+| `make views`, `make eco1-views`, `make eco2-views` | hand-off views of each revision's database: Liberty at slow, typical and fast (one session each), abstract LEF, GDS, netlist, SPEF, SDC, the final report and sign-off's timing and IR reports, in `build/flow/views`, `build/eco1/views` and `build/eco2/views` |
 | `make antenna-strict` | the kit's antenna deck without its higher-metal driver credit, on the final GDS |
 | `make route-congestion-map`, `make route-crossings` | Metal4 and Metal5 usage maps of the global route, and the nets between channels by unit and bus |
-| `make eco1`, `make eco2` | the ECO revision synthesized from its patched copy, patched into the routed database before it, rerouted, with its final report, GDS and cell count (`doc/eco.rst`) |
+| `make eco1`, `make eco2` | the ECO revision synthesized from its patched copy, patched into the routed database before it, checked against its netlist on patterns before routing, rerouted, with its final report, GDS and cell count (`doc/eco.rst`) |
 | `make route-picture` | picture of the final database (`build/flow/layout_routed.png`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check` | own floorplan, scan target and scan shift checks on the placed database |
@@ -166,7 +177,7 @@ base instead; that order has not run.
 | `make scan-shift` | scan shift simulation through every chain of the final netlist |
 | `make clock-check-final` | insertion delay and skew at the registers and SRAM clock pins |
 | `make final-check` | floorplan and utilization check on the final database |
-| `make signoff` | the flow to GDS with the repair stage, the whole sign-off run and the own checks, then both ECOs with their sign-off runs and scan shift |
+| `make signoff` | the flow to GDS with the repair stage, the whole sign-off run, the own checks and the views, then both ECOs with their sign-off runs, scan shift and views |
 | `make ci` | mutants and coverage, proofs, reset and store checks, clock recovery settling, global placement, early run and checks on it |
 | `make eco1-bench`, `make eco2-bench` | the ECO revision's patches applied to a copy in `build/eco1/src` or `build/eco2/src`, then `signoff run --only lock,design,bench` with its own configuration |
 | `make eco1-mutants`, `make eco2-mutants` | the same with mutants and coverage |
@@ -174,11 +185,11 @@ base instead; that order has not run.
 Each own check has a `-fail` target that runs it on a bad input and passes
 only if the check fails there (`proofs-fail`, `reset-check-fail`,
 `store-check-fail`, `scan-shift-fail`, `clock-check-fail`,
-`floorplan-check-fail`, `eco-count-fail`).
+`floorplan-check-fail`, `eco-count-fail`, `eco-check-fail`).
 
-The test command, which CI runs, is `.ci/run`; it calls `make ci`. A clean
-run of commit 9891903 took 27.2 minutes (`CI_EXIT=0`), on a machine that was
-routing at the same time, so the 20-minute aim is not yet met.
+The test command, which CI runs, is `.ci/run`; it calls `make ci`. The
+last landed CI run (commit a793d4b) took 21.9 minutes, just over the
+20-minute aim.
 
 The bench writes no input files: its streams are generated in
 `tb/iprx_tb.sv`, so there is no `tests/cases/` folder.
