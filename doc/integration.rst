@@ -464,38 +464,33 @@ views must be made from that folder, never from the base revision's
 State of the block
 ------------------
 
-The block is not signed off. What has run:
+The block is not signed off. The hand-off database is run E2 after its
+repair stage (``runs/route_e2.rst``), and sign-off ran on it in full:
 
-- The whole sign-off on run 2 of the first pass, on a core of 3,310.1 x
-  2,207.5 um, gave SIGNOFF FAIL with 23 checks passed and routing, antenna,
-  slack, clocks, electrical, drc and lvs failed. Each miss is listed in
-  ``signoff/pending``.
-- The functional checks passed there: bench 10 of 10 runs, gate simulation
-  20 of 20, equivalence to the synthesized netlist and to the RTL in func
-  mode, crossings 7 of 7, mutants 26 of 30 (19 of 20 in control logic),
-  line and branch coverage 98.8% and 97.5%. On the RTL at commit 8bc7db9 the
-  bench passes 12 of 12 runs and mutants 28 of 30.
-- Power on the workload was 63.7 mW at the typical corner in run 2.
-- On the frozen outline (run D) only sign-off's layout and timing checks
-  ran. They gave setup -2.980 ns (912 endpoints) and hold -0.108 ns at slow,
-  3,580 router markers with 1,339 shorted net pairs, 651 antenna nets,
-  23 clock pins over the slew limit and 1.222 ns of core_clk register skew
-  against the project's bound of 0.5 ns.
-- Scan shift passes through all 8 chains of run 2's final netlist, and the
-  four-state reset check passes on the RTL and the synthesized netlist.
-- Both ECO revisions pass their bench (12 of 12 runs) and their mutant and
-  coverage runs.
+- Passed: bench (17 of 17 items), coverage, mutants (28 of 30, 19 of 20
+  in control logic), gate simulation (24 of 24), equivalence to the
+  synthesized netlist and to the RTL, structure, crossings (7 of 7),
+  placement, macros, grid, parasitics, corners, constraints, exceptions,
+  power (66.5 mW on the workload at typical) and IR drop (0.28% on VDD,
+  0.20% on VSS, fed at the TopMetal2 pins).
+- Failed, each listed in ``signoff/pending``: setup in func mode at slow
+  (-2.760 ns, 760 endpoints) and in shift mode (-1.685 ns), hold at one
+  endpoint (-0.142 ns at slow), 43 slew and 14 to 19 capacitance pins, 26
+  clock pins over 150 ps at typical, 59 routing markers and 29 shorts at
+  the middle tier's pin edge, 15 antenna nets, and one LVS short.
+- Our own checks on the same database: utilization 50.1% and aspect 1.533
+  pass, the scan shift passes through all 8 chains, the four-state reset
+  check passes on the RTL and the synthesized netlist, and core_clk's
+  register skew is 1.461 ns at slow against our bound of 0.5 ns.
+- Both ECO revisions were carried into run E2's database before its repair
+  stage. Equivalence to their synthesized netlists, frozen, structure,
+  crossings and scan shift pass on both; their routes and antennas fail as
+  the base's, and ECO 2's route needs more passes. Timing, power, IR and
+  the decks were not run on them.
 
 What has not run:
 
-- DRC, LVS, power, IR drop, equivalence, gate simulation and crossings on
-  any database of the frozen outline.
-- Antenna repair on a routed database, and the stricter antenna deck for the
-  SRAM pins. DRC has not checked density.
-- The flow settings now in ``flow/config.mk`` (thirty congestion passes
-  with the layer adjustments of ``route_layers.tcl``, the clock fanout split
-  and ``make repair``) have no recorded routed run, and ``make views`` has
-  no recorded run. The Liberty arcs, the LEF and the mean clock arrival of
-  the hand-off database are therefore not yet measured.
 - IR drop from the chip's bumps.
-- Equivalence, timing and layout for either ECO revision.
+- ``make views`` through make, since the stages' hooks changed after run E2
+  was routed; the views of run E2 were written with the same recipe called
+  directly. No view of either ECO revision exists.
