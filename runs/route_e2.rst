@@ -117,3 +117,99 @@ last to clear:
    [INFO ANT-0001] Found 204 pin violations.
 
 One round of antenna repair and another detailed route followed.
+
+Repair stage result
+-------------------
+
+The antenna round took the 180 nets to 15 with 345 diodes, and its detailed
+route ended at 128 violations. The flow's final report then read setup
+-1.75 ns (TNS -58.3 ns) with its own derates, against the repair's own
+figure of -0.016 ns. Repair had timed the nets it changed with wire-load
+estimates (EST-0027), and the legalizer moved cells up to 372 um.
+
+Sign-off
+--------
+
+``signoff run signoff/iprx.toml -j 8 --out build/signoff/iprx`` ran in
+full on this database (commit c505ab8):
+
+.. code-block:: text
+
+   PASS  bench 17 of 17, coverage, mutants, gatesim 24 of 24, equiv, rtl, structure,
+         crossings 7 of 7, placement, macros, grid, parasitics, corners, sdc,
+         constrained, exceptions, power, ir
+   FAIL  slack        setup/func/slow -2.7596 ns, 760 of 23465 endpoints, 375.7 ns in all
+                      setup/shift/slow -1.6852 ns, 249 endpoints
+                      hold -0.142 / -0.067 / -0.039 ns at slow / typ / fast, one endpoint
+   FAIL  electrical   slew 43 pins at slow (worst 2.972 ns), capacitance 19 / 16 / 14 pins
+   OPEN  clocks       clock-pin slew 261.5 ps at typical, 26 of 10287 pins
+   OPEN  routing      59 markers (Metal4 shorts 51, Metal5 shorts 6, Metal5 spacing 2), 29 shorts
+   OPEN  antenna      15 nets, ratios 213 to 409 against 200
+   OPEN  lvs          1 short: VDD, VSS and net13121 at u_rx_a.u_beat_gate.u_cell_split12
+
+Power on the workload was 66.5 mW at typical, and the static drop 0.28% on
+VDD and 0.20% on VSS, fed over the TopMetal2 pins. All but two routing
+markers lie in the band at the middle tier's pin edge; the two others are
+a Metal4 short with VSS at the bottom tier's edge (x = 2,823 um).
+
+The worst setup path runs through the merge loop to a status register. Its
+last gates are weak cells on long routed nets:
+
+.. code-block:: text
+
+   Fanout   Cap      Slew    Delay    Time
+        1  123.1385  1.1846  0.9542   9.4066 v _73041_/Y (sg13g2_o21ai_1)
+        1  109.3590  1.5400  1.6424  11.0490 ^ _73116_/Y (sg13g2_nor4_2)
+        1   94.3825  1.4354  1.7607  12.8097 v _73117_/Y (sg13g2_nand3_1)
+        ...
+        1  379.5625  1.9650  1.5389  16.1357 v wire17583/X (sg13g2_buf_1)
+                     2.0845  0.3951  16.5308 v u_merge.ev_fec_dropped$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                                     -2.7596   slack (VIOLATED)
+
+A ``sg13g2_buf_1`` driving 380 fF is what a repair that sees no wire on
+the net leaves. The next repair round must time its changed nets on the
+global route (``estimate_parasitics -global_routing`` after the
+incremental route starts) rather than on wire-load estimates.
+
+Own checks on the same database, run directly since make would first
+rebuild the stages whose hooks changed after run E2 was routed:
+
+.. code-block:: text
+
+   PASS  utilization            final cells 50.1% of the core less macros (at least 48.0)
+   PASS  aspect                 1.533 (core 3384.96 x 2207.52 um, limits 1.35 to 1.65)
+   PASS  scan_chains            8 chains hold all 10287 scan registers
+   scan_shift: PASS, 0 failed
+   PASS  reset_check            0 failing, core 400, SDI 330 and ring 113 cycles after release
+   FAIL  skew_core_clk          1.461 ns among registers at slow (limit 0.5)
+   core_clk   3.31:1194  3.56:3685  3.81:4039  4.06:828  4.31:107  4.56:5
+
+The stricter antenna deck for the SRAM pins (the recipe of ``make
+antenna-strict``, called directly) found 186 markers in 42 minutes, all
+Ant.b rules, against 7,410 in run D's unrepaired GDS.
+
+Views
+-----
+
+The views recipe of ``make views`` wrote Liberty at each corner in its own
+session, the abstract LEF and copies of the GDS, netlist, SPEF, SDC and
+sign-off's timing and IR reports. The clock-to-output arc of
+``sdi_out_data[0]`` at the smallest load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - slow
+     - typ
+     - fast
+   * - cell_rise (ns)
+     - 1.828
+     - 1.143
+     - 0.756
+
+Not run
+-------
+
+- Another repair round with parasitics from the global route.
+- ``make views`` through make, and any view of the ECO revisions.
