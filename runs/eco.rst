@@ -279,7 +279,7 @@ placement,routing,antenna``, 4 jobs, start ``build/eco1``):
    * - equiv
      - PASS, 6 of 6 (132 s); the 26 registers of the first patch now match
    * - rtl
-     - @@ECO2_RTL@@
+     - PASS, 6 of 6 (1,731 s)
    * - frozen
      - PASS, 7 of 7 (28 new flops on the clock tree, 73 placement changes,
        all allowed)

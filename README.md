@@ -47,7 +47,7 @@ base instead; that order has not run.
 | bench on both netlists | all pass | gatesim 24 of 24 (run E2) | not run | not run |
 | mutants caught (all / control) | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%), run E2; survivors 6 and 16; 16 and 111 proved by `make proofs` | 28 of 30 / 19 of 20 (`make eco1-mutants`, commit 380a838, before the patches were rebased) | 28 of 30 / 19 of 20 (`make eco2-mutants`, the same) |
 | line and branch coverage | 90% | passed, 3 of 3 items (run E2) | 98.8% / 97.5% | 98.8% / 97.5% |
-| equivalence to the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 6 of 6 (run E2) | `equiv` 6 of 6, `rtl` 6 of 6 | @@ECO2_EQUIV@@ |
+| equivalence to the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 6 of 6 (run E2) | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 (the first patch failed `equiv` on 26 registers) |
 | cells added or moved by the ECO | at most 300 | - | 4 added, 1 removed, 0 moved; `frozen` 7 of 7 | 264 added (28 flops), 74 removed, 0 moved; `frozen` 7 of 7 |
 | clock-domain crossings | listed schemes | 7 of 7 | 7 of 7 | 7 of 7 |
 | utilization, aspect | 48% at RTL freeze, 1.35 to 1.65 | 50.1% final, aspect 1.533 (own check) | not measured | not measured |
@@ -89,7 +89,7 @@ base instead; that order has not run.
 - Antennas. 15 nets remain after one repair round on the routed database,
   with ratios of 213 to 409 against 200. The
   strict deck for the SRAM pins (`make antenna-strict`'s deck, run by hand on run E2's GDS in 42 minutes) found 186 markers, all Ant.b, against 7,410 on run D's unrepaired GDS.
-- ECO 2 on the fixed patch script: `equiv` now passes (6 of 6), and so do `frozen` and the scan shift (10,315 registers on 8 chains). Its route, limited to four passes, leaves 319 markers and 117 shorts, 156 of the markers around the new cells in the east strip and 152 in the base's band; more passes (`IPRX_ECO_ROUTE_ITERATIONS`) are the next step.
+- ECO 2 on the fixed patch script: `equiv` and `rtl` now pass (6 of 6 each), and so do `frozen` and the scan shift (10,315 registers on 8 chains). Its route, limited to four passes, leaves 319 markers and 117 shorts, 156 of the markers around the new cells in the east strip and 152 in the base's band; more passes (`IPRX_ECO_ROUTE_ITERATIONS`) are the next step.
 - Neither ECO has been through timing, power, IR or the decks, and `make
   views` has not run on any revision in this state.
 - Mutant 6 (bank 1's read order stuck toward recovery) is caught by `make
