@@ -32,7 +32,7 @@ commit 8d49791 on the extracted routed database. Sign-off ran on that
 database in full (`signoff run signoff/iprx.toml -j 8`, commit c505ab8).
 It is the first whole sign-off run on the frozen outline.
 
-The ECO columns come from the ECO scripts of this commit, run on run E2's
+The ECO columns come from the ECO scripts of commit 17abee6, run on run E2's
 routed database before its repair stage (`build/base_pre`), because the
 repair stage was still running. Their sign-off runs took the checks named
 in the table (`--only`), with the frozen start set to that database
@@ -78,8 +78,14 @@ base instead; that order has not run.
   edge low, or a wider channel A inside the frozen outline.
 - Setup. The repair stage's own figure after repair was -0.016 ns, but the
   routed result is -2.760 ns at sign-off. Repair ran with wire-load
-  estimates on the nets it changed (EST-0027), and the legalizer moved its
-  buffers up to 372 um. Both must be fixed before another repair round.
+  estimates on the nets it changed (EST-0027), and the legalizer moved
+  cells up to 372 um. The worst path ends in an `sg13g2_buf_1` driving
+  380 fF of routed wire. The next repair round must time its changed nets
+  on the incremental global route. Shift-mode setup (-1.685 ns, from
+  `core_rst_n` to clock gate enables) and the one hold endpoint (-0.142 ns,
+  a scan input) are not yet analysed.
+- LVS. One short joins VDD, VSS and a signal net at one clock gate copy in
+  `u_rx_a`; not yet analysed.
 - Clock tree. The routed core_clk skew is 1.461 ns against our bound of
   0.5 ns. Three attempts did not close it (no trees below the gate copies,
   macro sinks clustered like registers, hard blockages over the bank
@@ -90,8 +96,11 @@ base instead; that order has not run.
   with ratios of 213 to 409 against 200. The
   strict deck for the SRAM pins (`make antenna-strict`'s deck, run by hand on run E2's GDS in 42 minutes) found 186 markers, all Ant.b, against 7,410 on run D's unrepaired GDS.
 - ECO 2 on the fixed patch script: `equiv` and `rtl` now pass (6 of 6 each), and so do `frozen` and the scan shift (10,315 registers on 8 chains). Its route, limited to four passes, leaves 319 markers and 117 shorts, 156 of the markers around the new cells in the east strip and 152 in the base's band; more passes (`IPRX_ECO_ROUTE_ITERATIONS`) are the next step.
-- Neither ECO has been through timing, power, IR or the decks, and `make
-  views` has not run on any revision in this state.
+- Neither ECO has been through timing, power, IR, gate simulation or the
+  decks, and neither has views. The base's views were written by the
+  recipe of `make views` called directly (`runs/route_e2.rst`), since make
+  would first rebuild the stages whose hooks changed after run E2 was
+  routed.
 - Mutant 6 (bank 1's read order stuck toward recovery) is caught by `make
   store-check-fail` but not by the sign-off's own mutant runs, which cannot
   reach inside the store.
