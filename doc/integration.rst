@@ -477,7 +477,9 @@ repair stage (``runs/route_e2.rst``), and sign-off ran on it in full:
   (-2.760 ns, 760 endpoints) and in shift mode (-1.685 ns), hold at one
   endpoint (-0.142 ns at slow), 43 slew and 14 to 19 capacitance pins, 26
   clock pins over 150 ps at typical, 59 routing markers and 29 shorts at
-  the middle tier's pin edge, 15 antenna nets, and one LVS short.
+  the middle tier's pin edge, 15 antenna nets, and one LVS short. DRC had
+  not finished when this was written (one marker, M5.b, in the parts of
+  the deck that had ended).
 - Our own checks on the same database: utilization 50.1% and aspect 1.533
   pass, the scan shift passes through all 8 chains, the four-state reset
   check passes on the RTL and the synthesized netlist, and core_clk's

@@ -147,6 +147,12 @@ full on this database (commit c505ab8):
    OPEN  antenna      15 nets, ratios 213 to 409 against 200
    OPEN  lvs          1 short: VDD, VSS and net13121 at u_rx_a.u_beat_gate.u_cell_split12
 
+The ``drc`` check had not ended when this record was written. Of the
+kit's deck, the front-end, wells and back-end tables and four of the six
+extra tables had ended, with one marker between them (M5.b); two extra
+tables were still running after an hour. The run therefore has no
+verdict line.
+
 Power on the workload was 66.5 mW at typical, and the static drop 0.28% on
 VDD and 0.20% on VSS, fed over the TopMetal2 pins. All but two routing
 markers lie in the band at the middle tier's pin edge; the two others are

@@ -30,7 +30,9 @@ and global route with antenna repair after global routing (flow of commit
 8b3e5e6), a detailed route of fifteen passes, and then the repair stage of
 commit 8d49791 on the extracted routed database. Sign-off ran on that
 database in full (`signoff run signoff/iprx.toml -j 8`, commit c505ab8).
-It is the first whole sign-off run on the frozen outline.
+It is the first whole sign-off run on the frozen outline. Its DRC had not
+finished when this commit was written, so the run has no verdict line; every
+other check had ended.
 
 The ECO columns come from the ECO scripts of commit 17abee6, run on run E2's
 routed database before its repair stage (`build/base_pre`), because the
@@ -59,7 +61,7 @@ base instead; that order has not run.
 | register skew, core_clk at slow | 0.5 ns (own bound) | 1.461 ns (3.312 to 4.773 ns, own check on the SPEF) | - | - |
 | slew, capacitance, fanout | Liberty's limits | 43 slew pins (worst 2.972 ns), 19 / 16 / 14 capacitance pins at slow / typical / fast, fanout met | not run | not run |
 | antennas | none | 15 nets, ratios 213 to 409 against 200 | 169 nets (start database before repair) | 176 nets (168 in the start database before ECO 1) |
-| DRC and LVS | clean | @@DRCLVS@@ | not run | not run |
+| DRC and LVS | clean | DRC not finished: the parts of the kit's deck that had ended (front end, wells, back end, four of six extra tables) found one marker (M5.b), two tables were still running after an hour when this was written; LVS 1 short (run E2) | not run | not run |
 | static IR drop | 3% per rail | 0.28% VDD, 0.20% VSS (run E2, fed at the TopMetal2 pins) | not run | not run |
 | power on the workload | reported | 66.5 mW (run E2, typical, the workload's activity) | not run | not run |
 | scan shift through every chain | all 8 | 8 of 8, 10,287 registers (own check) | 8 of 8, 10,287 registers | 8 of 8, 10,315 registers |
