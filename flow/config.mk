@@ -167,5 +167,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 1
 export IPRX_ANTENNA_MARGIN ?= 30
 # Repair on the routed database's extracted parasitics (flow.mk, repair).
 export IPRX_ECO_SETUP_MARGIN ?= 0.05
+# Sign-off's parasitic corners: extracted capacitance times 1.12 at slow and
+# 0.88 at fast (the C_UNIT of its parasitics files).
+export IPRX_CAP_SCALE_SLOW = 1.12
+export IPRX_CAP_SCALE_FAST = 0.88
 # Fill cells only, since decap cells break Metal1 spacing (M1.b).
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -53,15 +53,23 @@ finish: route
 
 # Repair on the extracted routed database, then incremental global and
 # detailed routing, antenna repair and fill, and the final report and GDS
-# again. It runs once for each detailed route.
-FLOW_REPAIRED = $(FLOW_WORK)/eco_repair.done
+# again, in IPRX_REPAIR_ROUNDS rounds. Each round reads the parasitics that
+# the report of the one before extracted, and keeps its start database as
+# 6_final_round<N-1>.odb. A round runs again when the one before it is newer.
+IPRX_REPAIR_ROUNDS ?= 2
 repair: finish
-	@if [ ! -f $(FLOW_REPAIRED) ] || [ $(FLOW_RESULTS)/5_route.odb -nt $(FLOW_REPAIRED) ]; then \
-	  cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_routed.odb && \
-	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_repair && \
-	  $(ORFS) do-6_report do-gds && touch $(FLOW_REPAIRED); \
-	fi
-	@awk 'NF == 0 {blank++} blank < 2' $(FLOW_REPORTS)/6_eco_repair_before.rpt
+	@for round in $$(seq 1 $(IPRX_REPAIR_ROUNDS)); do \
+	  stamp=$(FLOW_WORK)/eco_repair_$$round.done; \
+	  if [ $$round -eq 1 ]; then previous=$(FLOW_RESULTS)/5_route.odb; \
+	  else previous=$(FLOW_WORK)/eco_repair_$$((round - 1)).done; fi; \
+	  if [ ! -f $$stamp ] || [ $$previous -nt $$stamp ]; then \
+	    cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_round$$((round - 1)).odb && \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_repair_$$round \
+	      IPRX_REPAIR_ROUND=$$round && \
+	    $(ORFS) do-6_report do-gds && touch $$stamp || exit 1; \
+	  fi; \
+	  awk 'NF == 0 {blank++} blank < 2' $(FLOW_REPORTS)/6_eco_repair_$${round}_before.rpt; \
+	done
 
 # STRICT ANTENNA DECK
 # The kit's antenna deck counts a driver that only a higher metal joins, so

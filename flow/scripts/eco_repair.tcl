@@ -2,14 +2,42 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] timing_report.tcl]
 load_design 6_final.odb 6_final.sdc
 set_thread_count $::env(NUM_CORES)
+set round $::env(IPRX_REPAIR_ROUND)
+set stem $::env(REPORTS_DIR)/6_eco_repair_$round
 
 # CONSTRAINTS AND PARASITICS
 # The flow constraints on the built tree, as in the tree hook, and the
-# parasitics that the final report extracted from the routed database.
+# parasitics that the last final report extracted from the routed database.
+# Placement estimates come first and the extracted parasitics over them: the
+# resizer then estimates from placement each net that it changes. With the
+# extracted parasitics alone (run E2's first round) it timed those nets
+# without wire (EST-0027), and left single-drive buffers on routed nets of
+# up to 380 fF. Sign-off times the slow corner with the extracted
+# capacitance scaled by 1.12 and the fast corner by 0.88 (the C_UNIT of its
+# parasitics); each corner here reads a copy scaled alike, since with one
+# unscaled file the first round saw 12% less capacitance at slow than
+# sign-off.
+# The fill comes out and the incremental global route starts first, since
+# the resizer refuses to start with nets changed after the estimate
+# (EST-0104).
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] route_layers.tcl]
+remove_fillers
+global_route -start_incremental
 set ::clock_tree_built 1
 source $::env(IPRX_SDC_DIR)/flow.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
-iprx_timing_report $::env(REPORTS_DIR)/6_eco_repair_before.rpt "on the routed database, before repair" {} extracted
+estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {[exec sed -n 12p $spef] ne "*C_UNIT 1 PF"} {
+  error "eco repair: line 12 of $spef is not *C_UNIT 1 PF"
+}
+foreach {corner scale} [list slow $::env(IPRX_CAP_SCALE_SLOW) fast $::env(IPRX_CAP_SCALE_FAST)] {
+  set scaled $::env(RESULTS_DIR)/6_final_$corner.spef
+  exec sed "12s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
+  puts "eco repair: $corner corner reads $scaled, [exec sed -n 12p $scaled]"
+  read_spef -corner $corner $scaled
+}
+iprx_timing_report ${stem}_before.rpt "on the routed database, before repair round $round" {} extracted
 
 # NET SIGNATURES
 # A net whose pins changed or moved loses its wires, so the detailed router
@@ -39,35 +67,66 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# REPAIR
-source $::env(FASTROUTE_TCL)
-source [file join [file dirname [info script]] route_layers.tcl]
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(IPRX_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
-
 # LEGALIZATION
 # Only new and resized cells may move: the others are locked around the
-# legalizer and placed again after it.
-set block [ord::get_db_block]
-set locked {}
-foreach entry $placed {
-  lassign $entry name master
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# legalizer and placed again after it. The cells that moved furthest are
+# listed.
+proc iprx_legalize {placed label} {
+  set block [ord::get_db_block]
+  set locked {}
+  set free {}
+  foreach entry $placed {
+    lassign $entry name master
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend free [list $inst {*}[$inst getLocation]]
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moves {}
+  set dbu [$block getDbUnitsPerMicron]
+  foreach entry $free {
+    lassign $entry inst x y
+    lassign [$inst getLocation] nx ny
+    set distance [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu)}]
+    lappend moves [list $distance [$inst getName] [[$inst getMaster] getName]]
+  }
+  set moves [lsort -real -decreasing -index 0 $moves]
+  puts "eco repair: legalization $label moved [llength $free] free cells, furthest:"
+  foreach move [lrange $moves 0 9] {
+    puts [format "  %8.1f um  %s (%s)" {*}$move]
+  }
+  return [llength $locked]
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+
+# REPAIR
+# Slew, capacitance and fanout, then setup and hold. After legalization
+# the nets of the cells that it moved are estimated again, and slew and
+# capacitance are repaired once more, so that a buffer legalized far from
+# its place is sized for the wire it now drives.
+# Buffer removal merges two nets' global routes at the removed buffer's
+# pin, and on this database's routes it stopped repair with GRT-0703 (no
+# segment at the pin position), so setup repair keeps existing buffers.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(IPRX_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
+  -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+set kept [iprx_legalize $placed "after repair"]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+iprx_legalize $placed "after the second slew and capacitance repair"
 check_placement -verbose
 global_route -end_incremental
 
+set block [ord::get_db_block]
 set after [iprx_net_signatures]
 set rerouted 0
 dict for {name pins} $after {
@@ -81,24 +140,26 @@ dict for {name pins} $after {
   }
   incr rerouted
 }
-puts "eco repair: $rerouted nets changed, [llength $locked] cells kept in place"
+puts "eco repair: round $round, $rerouted nets changed, $kept cells kept in place"
+iprx_timing_report ${stem}_after.rpt "after repair round $round, before routing" {} \
+  "extracted, placement estimates on changed nets"
 
 # DETAILED ROUTING
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -droute_end_iter $::env(IPRX_DETAILED_ROUTE_ITERATIONS) \
+detailed_route -output_drc ${stem}_route_drc.rpt -droute_end_iter $::env(IPRX_DETAILED_ROUTE_ITERATIONS) \
   -verbose 1
 
 # ANTENNAS
 # Each round of diodes is routed again, up to the flow's repair limit.
-for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+for {set antenna 0} {$antenna < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr antenna} {
   if {[check_antennas] == 0} {
     break
   }
   repair_antennas -ratio_margin $::env(IPRX_ANTENNA_MARGIN)
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -droute_end_iter $::env(IPRX_DETAILED_ROUTE_ITERATIONS) \
+  detailed_route -output_drc ${stem}_route_drc.rpt -droute_end_iter $::env(IPRX_DETAILED_ROUTE_ITERATIONS) \
     -verbose 1
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antenna.rpt
+check_antennas -report_file ${stem}_antenna.rpt
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
