@@ -45,6 +45,12 @@ export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(IPRX_FLOW)/scripts/core_size.tcl
 export POST_FLOORPLAN_TCL = $(IPRX_FLOW)/scripts/post_floorplan.tcl
 export MAKE_TRACKS = $(IPRX_FLOW)/scripts/make_tracks.tcl
+# Metal2's tracks across start 0.13 um up, so that one crosses each SRAM
+# pin of all three tiers (0.10 to 0.16 serve; metal2_tracks.tcl).
+export IPRX_METAL2_Y_OFFSET ?= 0.13
+# Metal5 obstruction along each bank's pin edge, this deep (um), from global
+# routing on (pin_edge_keepout.tcl); 0 adds none.
+export IPRX_PIN_EDGE_KEEPOUT ?= 10
 export FASTROUTE_TCL = $(IPRX_FLOW)/scripts/fastroute.tcl
 # Channel heights and column gaps are sized from the global-route congestion:
 # channel A carries the most horizontal wiring, and the gaps take the buses of

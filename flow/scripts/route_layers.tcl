@@ -6,6 +6,13 @@
 # router's report must show no demand on TopMetal1.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1
 
+# Metal2's tracks across must cross every SRAM pin edge; a database from
+# before that rule gets new ones here, unless it is routed.
+source [file join [file dirname [info script]] metal2_tracks.tcl]
+
+# Metal5 stays out of a strip along each bank's pin edge (pin_edge_keepout.tcl).
+source [file join [file dirname [info script]] pin_edge_keepout.tcl]
+
 # Cell pins crowd Metal2, so global routing leaves room there for detailed
 # routing. These are set only now, or the placer would inflate cells for them.
 # Channel A's horizontal wiring needs Metal3 at 0.15 and Metal5 in full:
