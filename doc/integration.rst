@@ -464,35 +464,39 @@ views must be made from that folder, never from the base revision's
 State of the block
 ------------------
 
-The block is not signed off. The hand-off database is run E2 after its
-repair stage (``runs/route_e2.rst``), and sign-off ran on it in full:
+The block is not signed off. The newest database is run E3: run E2 with a
+second round of the repair stage (``runs/route_e3.rst``), and sign-off ran
+on it in full:
 
 - Passed: bench (17 of 17 items), coverage, mutants (28 of 30, 19 of 20
   in control logic), gate simulation (24 of 24), equivalence to the
   synthesized netlist and to the RTL, structure, crossings (7 of 7),
   placement, macros, grid, parasitics, corners, constraints, exceptions,
-  power (66.5 mW on the workload at typical) and IR drop (0.28% on VDD,
-  0.20% on VSS, fed at the TopMetal2 pins).
-- Failed, each listed in ``signoff/pending``: setup in func mode at slow
-  (-2.760 ns, 760 endpoints) and in shift mode (-1.685 ns), hold at one
-  endpoint (-0.142 ns at slow), 43 slew and 14 to 19 capacitance pins, 26
-  clock pins over 150 ps at typical, 59 routing markers and 29 shorts at
-  the middle tier's pin edge, 15 antenna nets, and one LVS short. DRC had
-  not finished when this was written (one marker, M5.b, in the parts of
-  the deck that had ended).
-- Our own checks on the same database: utilization 50.1% and aspect 1.533
+  power (66.6 mW on the workload at typical) and IR drop (0.28% on VDD,
+  0.22% on VSS, fed at the TopMetal2 pins). The kit's DRC deck, main and
+  extra rules, found no marker.
+- Failed or open, each listed in ``signoff/pending``: setup in func mode
+  at slow (-0.831 ns, 172 endpoints) and in shift mode (-0.247 ns, 15), 2
+  capacitance pins at 301 fF, 23 clock pins over 150 ps at typical, 65
+  routing markers and 35 shorts at the middle tier's pin edge, 2 antenna
+  nets, one LVS short through those shorts, and the record of run 2's
+  figures. Hold, slew and fanout are met.
+- Our own checks on the same database: utilization 50.3% and aspect 1.533
   pass, the scan shift passes through all 8 chains, the four-state reset
   check passes on the RTL and the synthesized netlist, and core_clk's
   register skew is 1.461 ns at slow against our bound of 0.5 ns.
-- Both ECO revisions were carried into run E2's database before its repair
-  stage. Equivalence to their synthesized netlists, frozen, structure,
-  crossings and scan shift pass on both; their routes and antennas fail as
-  the base's, and ECO 2's route needs more passes. Timing, power, IR and
-  the decks were not run on them.
+- Both ECO revisions were carried into run E3's database (ECO 2 into ECO
+  1's). Equivalence to their synthesized netlists and to the changed RTL,
+  frozen, structure, crossings and scan shift pass on both. ECO 1's timing
+  is close to the base's (-0.984 ns), with one net that the patch loaded
+  to fanout 9; ECO 2's new logic is not repaired
+  (setup -5.797 ns, 67 slew pins, 10 antenna nets). Their routes fail in
+  the base's band. The decks, gate simulation and the bench on their
+  netlists were not run on them.
 
 What has not run:
 
 - IR drop from the chip's bumps.
 - ``make views`` through make, since the stages' hooks changed after run E2
   was routed; the views of run E2 were written with the same recipe called
-  directly. No view of either ECO revision exists.
+  directly. No view of run E3 or of either ECO revision exists.

@@ -223,6 +223,36 @@ placement repair, scan flops and buffers included.
      - 0
      - 59
      - 1,381,600
+   * - run E3: run E2 with a second repair round on sign-off's parasitic corners
+     - 19:36
+     - 140 / 210 / 106
+     - repair round 2 and whole sign-off
+     - -0.831
+     - -31.6
+     - met
+     - 0
+     - 65
+     - 1,393,660 (flow's final report)
+   * - run F: run E2's tree, Metal2 tracks across from 0.13 um
+     - 19:36
+     - 140 / 210 / 106
+     - detailed route (15 passes, five threads)
+     - -0.05 (global route)
+     - not reported
+     - not reported
+     - 0
+     - 95
+     - not measured
+   * - run G: run F and a 10 um Metal5 obstruction along the banks' pin edges
+     - 19:36
+     - 140 / 210 / 106
+     - detailed route, pass 1 of 15 reached, then lost with its machine
+     - 0.00 (global route)
+     - not reported
+     - not reported
+     - 0
+     - 20,877 after pass 1 (not finished)
+     - not measured
 
 In the row "first pass, 3310 um core", timing and area are taken after the
 clock tree and its repair, with propagated clocks and placement parasitics
@@ -241,7 +271,10 @@ corner, before repair where repair did not finish and after it otherwise.
 Run E's row is the same: setup, TNS and hold after repair on global-route
 parasitics, DRC the router's count after its last pass. Run E2's row is sign-off's: setup and TNS of the func mode at
 slow, hold at slow, DRC the routing check's markers and the area its
-cell area.
+cell area. Run E3's row is sign-off's too, with hold met at every corner;
+its area is the flow's final report's standard-cell area, fill included.
+Runs F and G stop after the detailed route: setup is the flow's at global
+route, DRC the router's count after its last pass.
 
 The runs that decided something have their own record:
 
@@ -263,7 +296,12 @@ The runs that decided something have their own record:
 - ``route_e2.rst``: run E2, with antenna repair after global routing, the
   Metal4 obstruction that was removed again, the repair stage and the whole
   sign-off run.
-- ``eco.rst``: both ECO scripts on run D's routed database and on run E2's.
+- ``route_e3.rst``: run E3, the repair stage's second round on sign-off's
+  parasitic corners, and its whole sign-off run.
+- ``route_f.rst``: runs F and G, the band at the middle tier's pin edge:
+  Metal2 tracks for every SRAM pin, and Metal5 kept off the pin edges.
+- ``eco.rst``: both ECO scripts on run D's routed database, on run E2's,
+  and on run E3's.
 
 Reproducing
 -----------

@@ -294,6 +294,44 @@ placement,routing,antenna``, 4 jobs, start ``build/eco1``):
    * - ``scripts/scan_shift.sh``
      - PASS, 8 chains, all 10,315 scan registers; chain 4's fault is gone
 
+On run E3's repaired database
+-----------------------------
+
+``make eco1 FLOW_WORK=build/run_e3`` and ``make eco2 FLOW_WORK=build/run_e3``
+(scripts of commit 17abee6) ran on run E3, the base after two rounds of the
+repair stage (``route_e3.rst``): ECO 1 from run E3, ECO 2 from ECO 1.
+
+ECO 1 added 4 cells and removed 1, and moved none (own count); its
+pre-route check passed. The router left 214, 128, 112 and 73 violations
+after its four passes, and the flow's final report gave -0.29 ns. Sign-off
+``--only`` (``-j 3``, frozen start set to run E3) passed 13 checks, among
+them ``equiv`` 6 of 6, ``rtl`` 6 of 6, ``frozen`` 7 of 7, crossings, power
+(66.6 mW) and IR drop (0.28% VDD, 0.22% VSS). It failed routing (73 markers:
+Metal4 shorts 57, Metal5 shorts 12, spacing 4, and 40 shorts, the base's
+band with the new net ``_eco1_n2_`` through it), antennas (the base's 2
+nets), setup (func -0.984 ns, 281 endpoints, 85.39 ns, from
+``u_merge.record_path``; shift -0.247 ns), clock-pin slew (262.1 ps), and
+capacitance (the base's 2 pins) with fanout 9 at ``fanout7216/X``, which the
+patch loads. Scan shift: 8 of 8 chains, 10,287 registers.
+
+ECO 2 added 283 cells (28 registers), removed 86 and moved none; its
+pre-route check passed. The router left 5,883, 2,316, 2,264 and 556
+violations after its four passes, and the flow's final report gave
+-4.19 ns. Sign-off ``--only`` (``-j 4``) passed 13 checks, among them
+``equiv``, ``rtl`` 6 of 6, ``frozen`` 7 of 7, crossings, power and IR drop.
+It failed setup (func -5.797 ns, 386 endpoints, 178.3 ns, from the ring
+address to ``u_registers.reg_rdata`` through the new read logic; shift
+-5.797 ns, 34; recovery in shift -0.169 ns, 36), slew (67 pins, worst
+5.089 ns), capacitance (9, 6 and 6 pins, worst 534.9 fF), fanout (10 pins,
+36 at ``fanout6184/X``), antennas (10 nets, ratios up to 665), clock-pin
+slew and routing. Scan shift: 8 of 8 chains, 10,315 registers. ECO 2's
+power and IR figures and its routing and clock counts were not copied out
+before the machine that held these runs was replaced.
+
+Neither script repairs timing, slew or antennas: the patch's gates go in
+at minimum size. Running the repair stage on each ECO database is the next
+step.
+
 Not run or open
 ---------------
 
@@ -304,3 +342,5 @@ Not run or open
 - ECO 2's route needs more passes than the script gives it.
 - Timing, power, IR, gate simulation and the decks were not run on either
   ECO, nor ``make eco1-views`` and ``make eco2-views``.
+- On run E3: the repair stage on the ECO databases, gate simulation, the
+  decks, the views and the four-state reset check on the ECO netlists.

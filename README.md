@@ -13,10 +13,10 @@ and scripts on the routed database (`doc/eco.rst`).
 
 ![iprx after routing](doc/layout_routed.png)
 
-Run E2 after the repair stage (`build/flow`): nine 2048x64 banks in three
-tiers with 140 um column gaps, channel A across the middle with its Metal5
-wiring, the sequence map and descriptor macros in the west strip, the SDI
-FIFO and arrival log in the east strip. Run E's global route maps are
+Run E3 (`build/run_e3`): nine 2048x64 banks in three tiers with 140 um
+column gaps, channel A across the middle with its Metal5 wiring, the
+sequence map and descriptor macros in the west strip, the SDI FIFO and
+arrival log in the east strip. Run E's global route maps are
 `runs/congestion_metal4.png` and `runs/congestion_metal5.png`.
 
 ## Status
@@ -25,84 +25,88 @@ FIFO and arrival log in the east strip. Run E's global route maps are
 f24c7fb) and so is the outline: core 3,384.96 x 2,207.52 um, die 3,405.12 x
 2,230.20 um (7.594 mm2, aspect 1.533).
 
-The base figures below come from run E2 (`runs/route_e2.rst`): run E's tree
-and global route with antenna repair after global routing (flow of commit
-8b3e5e6), a detailed route of fifteen passes, and then the repair stage of
-commit 8d49791 on the extracted routed database. Sign-off ran on that
-database in full (`signoff run signoff/iprx.toml -j 8`, commit c505ab8).
-It is the first whole sign-off run on the frozen outline. Its DRC had not
-finished when this commit was written, so the run has no verdict line; every
-other check had ended.
+The base figures below come from run E3 (`runs/route_e3.rst`): run E2's
+repaired database (run E's tree and route, `runs/route_e2.rst`) with a
+second round of the repair stage of commit 9b67ebb, which repairs on
+sign-off's parasitic corners. Sign-off ran on it in full (`signoff run
+signoff/iprx.toml -j 6 -D work=build/run_e3`, flow of commit 9b67ebb,
+checks as in commit c505ab8). Its verdict line: `SIGNOFF FAIL iprx (not
+signed off): 22 passed; failed: drc, slack, electrical, record; open:
+routing, antenna, lvs, clocks`. `drc` failed only on its pending row, since
+the deck found nothing; `electrical` also on the slew row, since slew is
+met; `record` compares with run 2's figures. Those rows are updated in
+`signoff/pending`.
 
-The ECO columns come from the ECO scripts of commit 17abee6, run on run E2's
-routed database before its repair stage (`build/base_pre`), because the
-repair stage was still running. Their sign-off runs took the checks named
-in the table (`--only`), with the frozen start set to that database
-(`-D base=build/base_pre`). `make signoff` starts them from the repaired
-base instead; that order has not run.
+The ECO columns come from `make eco1` and `make eco2` (scripts of commit
+17abee6) on run E3's database, ECO 1 from run E3 and ECO 2 from ECO 1. Their
+sign-off runs took the checks named in the table (`--only`), with the
+frozen start set to the database each started from; bench, coverage,
+mutants, gate simulation and the decks were not run on them.
 
-| target | limit | base (run E2) | ECO 1 | ECO 2 |
+| target | limit | base (run E3) | ECO 1 | ECO 2 |
 |---|---|---|---|---|
 | rebuild of one lost packet by one context | at most 2,400 cycles | 2,038 (bench `test=workload`) | 2,038 (`make eco1-bench`) | 2,038 (`make eco2-bench`) |
 | input stall cycles, playout underruns | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| bench runs on RTL | all pass | 17 of 17 items (sign-off `bench`, run E2) | 12 of 12 with `test=errors,then=header` | 12 of 12 with `test=contention,then=holdover` |
-| bench on both netlists | all pass | gatesim 24 of 24 (run E2) | not run | not run |
-| mutants caught (all / control) | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%), run E2; survivors 6 and 16; 16 and 111 proved by `make proofs` | 28 of 30 / 19 of 20 (`make eco1-mutants`, commit 380a838, before the patches were rebased) | 28 of 30 / 19 of 20 (`make eco2-mutants`, the same) |
-| line and branch coverage | 90% | passed, 3 of 3 items (run E2) | 98.8% / 97.5% | 98.8% / 97.5% |
-| equivalence to the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 6 of 6 (run E2) | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 (the first patch failed `equiv` on 26 registers) |
-| cells added or moved by the ECO | at most 300 | - | 4 added, 1 removed, 0 moved; `frozen` 7 of 7 | 264 added (28 flops), 74 removed, 0 moved; `frozen` 7 of 7 |
+| bench runs on RTL | all pass | 17 of 17 items (sign-off `bench`, run E3) | 12 of 12 with `test=errors,then=header` | 12 of 12 with `test=contention,then=holdover` |
+| bench on both netlists | all pass | gatesim 24 of 24 (run E3) | not run | not run |
+| mutants caught (all / control) | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%), run E3; survivors 6 and 16; 16 and 111 proved by `make proofs` | 28 of 30 / 19 of 20 (`make eco1-mutants`, commit 380a838, before the patches were rebased) | 28 of 30 / 19 of 20 (`make eco2-mutants`, the same) |
+| line and branch coverage | 90% | passed, 3 of 3 items (run E3) | 98.8% / 97.5% | 98.8% / 97.5% |
+| equivalence to the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 6 of 6 (run E3) | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 |
+| cells added or moved by the ECO | at most 300 | - | 4 added, 1 removed, 0 moved (own count); `frozen` 7 of 7 | 283 added (28 flops), 86 removed, 0 moved (own count); `frozen` 7 of 7 |
 | clock-domain crossings | listed schemes | 7 of 7 | 7 of 7 | 7 of 7 |
-| utilization, aspect | 48% at RTL freeze, 1.35 to 1.65 | 50.1% final, aspect 1.533 (own check) | not measured | not measured |
+| utilization, aspect | 48% at RTL freeze, 1.35 to 1.65 | 50.3% final, aspect 1.533 (own check) | not measured | not measured |
 | global-route overflow | 0 | 0 | - | - |
-| routing | no violation, open or short | 59 markers (Metal4 shorts 51, Metal5 shorts 6, Metal5 spacing 2) and 29 shorts, all but two at the middle tier's pin edge; router's own count 128 | 75 markers, 41 shorts (start database: run E2 before repair) | 319 markers and 117 shorts after the script's four router passes: 156 around the new cells in the east strip, 152 in the base's band at the middle tier's pin edge |
-| setup, slow corner | WNS 0 | func -2.760 ns (760 endpoints, 375.7 ns), shift -1.685 ns (249) | not run | not run |
-| hold, every corner | WNS 0 | -0.142 / -0.067 / -0.039 ns at slow / typical / fast, one endpoint | not run | not run |
-| clock-pin slew at typical | 150 ps | 261.5 ps, 26 of 10,287 pins | not run | not run |
-| register skew, core_clk at slow | 0.5 ns (own bound) | 1.461 ns (3.312 to 4.773 ns, own check on the SPEF) | - | - |
-| slew, capacitance, fanout | Liberty's limits | 43 slew pins (worst 2.972 ns), 19 / 16 / 14 capacitance pins at slow / typical / fast, fanout met | not run | not run |
-| antennas | none | 15 nets, ratios 213 to 409 against 200 | 169 nets (start database before repair) | 176 nets (168 in the start database before ECO 1) |
-| DRC and LVS | clean | DRC not finished: the parts of the kit's deck that had ended (front end, wells, back end, four of six extra tables) found one marker (M5.b), two tables were still running after an hour when this was written; LVS 1 short (run E2) | not run | not run |
-| static IR drop | 3% per rail | 0.28% VDD, 0.20% VSS (run E2, fed at the TopMetal2 pins) | not run | not run |
-| power on the workload | reported | 66.5 mW (run E2, typical, the workload's activity) | not run | not run |
+| routing | no violation, open or short | 65 markers (Metal4 shorts 55, Metal5 shorts 10) and 35 shorts, all in the top 7 um of the middle tier's banks at channel A; router's own count 139 | 73 markers (Metal4 shorts 57, Metal5 shorts 12, spacing 4) and 40 shorts, in the base's band, one new net through it; router 214, 128, 112, 73 after the script's four passes | failed; the router left 5,883, 2,316, 2,264 and 556 violations after the script's four passes; sign-off's marker and short counts were not copied out before the machine that held ECO 2's sign-off run was replaced |
+| setup, slow corner | WNS 0 | func -0.831 ns (172 endpoints, 31.56 ns), shift -0.247 ns (15) | func -0.984 ns (281 endpoints, 85.39 ns; from `u_merge.record_path`), shift -0.247 ns (15); the ECO script repairs no timing | func -5.797 ns (386 endpoints, 178.3 ns; `u_ring_node.address[3]` to `u_registers.reg_rdata[13]` through the new register read logic), shift -5.797 ns (34), recovery in shift -0.169 ns (36); the ECO script repairs no timing |
+| hold, every corner | WNS 0 | met at every corner in both modes | met | met |
+| clock-pin slew at typical | 150 ps | 262.1 ps, 23 of 10,287 pins | 262.1 ps, 23 pins | failed; its figure was not copied out before the machine that held ECO 2's sign-off run was replaced |
+| register skew, core_clk at slow | 0.5 ns (own bound) | 1.461 ns (3.312 to 4.773 ns, own check on the SPEF; run E's tree) | - | - |
+| slew, capacitance, fanout | Liberty's limits | slew and fanout met; 2 capacitance pins at slow (worst 301.3 fF against 300) | the base's 2 capacitance pins, and fanout 9 against 8 on one net that the patch loaded (`fanout7216/X`) | 67 slew pins at slow (worst 5.089 ns at `_eco2_g163_/A`), 9 / 6 / 6 capacitance pins (worst 534.9 fF), 10 fanout pins (worst 36 at `fanout6184/X`): the patch's gates and the nets they load, unrepaired |
+| antennas | none | 2 nets, ratios 229.97 and 200.87 against 200 | 2 nets, the base's | 10 nets: the base's net8982 and new nets of the patch, ratios up to 665 (`cfg_format[31]`); the script runs no antenna repair |
+| DRC and LVS | clean | DRC: no marker from the kit's deck, main and extra rules (7,007 s; its density rules are not part of the check as configured); LVS 1 short (VDD, VSS and one signal net, through the band's shorts) | not run | not run |
+| static IR drop | 3% per rail | 0.28% VDD, 0.22% VSS (run E3, fed at the TopMetal2 pins) | 0.28% VDD, 0.22% VSS | passed; its figures were not copied out before the machine that held ECO 2's sign-off run was replaced |
+| power on the workload | reported | 66.6 mW (run E3, typical, the workload's activity) | 66.6 mW | reported; its figure was not copied out before the machine that held ECO 2's sign-off run was replaced |
 | scan shift through every chain | all 8 | 8 of 8, 10,287 registers (own check) | 8 of 8, 10,287 registers | 8 of 8, 10,315 registers |
 | four-state reset check | all control outputs known | RTL and synthesized netlist | not run | not run |
 
 ## Open items
 
-- Routing. Nearly every router violation lies in one band: the top 5.5 um
-  of the middle tier's banks at channel A, where their Metal2 pins face the
-  channel and their Metal4 supply bars begin. Nets that the global router
-  sends over the banks on Metal5 drop to those pins there, and the band has
-  too few legal places for their vias. A Metal4 obstruction over the SRAMs
-  made it worse (71 shorts with the obstruction itself) and was removed.
-  The next step is at the cause: fewer nets reaching that edge from above,
-  by keeping the global router's Metal5 demand over the middle tier's pin
-  edge low, or a wider channel A inside the frozen outline.
-- Setup. The repair stage's own figure after repair was -0.016 ns, but the
-  routed result is -2.760 ns at sign-off. Repair ran with wire-load
-  estimates on the nets it changed (EST-0027), and the legalizer moved
-  cells up to 372 um. The worst path ends in an `sg13g2_buf_1` driving
-  380 fF of routed wire. The next repair round must time its changed nets
-  on the incremental global route. Shift-mode setup (-1.685 ns, from
-  `core_rst_n` to clock gate enables) and the one hold endpoint (-0.142 ns,
-  a scan input) are not yet analysed.
-- LVS. One short joins VDD, VSS and a signal net at one clock gate copy in
-  `u_rx_a`; not yet analysed.
+- Routing. Every router violation of runs E to E3 lies in one band: the
+  top 7 um of the middle tier's banks at channel A. Nets that run along
+  channel A take Metal5 tracks just inside the bank edge, and their Metal4
+  drops into the channel cross the banks' Metal4 supply pins there. The
+  band's shorts also make the LVS short and most of the antenna and DRC
+  risk. Run F gave every SRAM pin a Metal2 track (the flipped tier's pins
+  had none, DRT-0418) and the band stayed (95 router violations, 94 in it;
+  `runs/route_f.rst`). Run G adds a Metal5 obstruction 10 um wide along each bank's pin edge
+  (`flow/scripts/pin_edge_keepout.tcl`) to run F's tracks. Its global route
+  had no overflow; its detailed route had reached pass 1 (56,779, then
+  20,877 router violations) when the machine that held it was replaced, so
+  its result is not known.
+- Setup. The repair stage's second round (run E3) took func setup from
+  -2.760 to -0.831 ns and shift from -1.685 to -0.247 ns. The worst paths
+  left are weak gates (o21ai_1, nor4_2, nand3_1) on 80 to 120 fF of routed
+  wire in the merge loop, and the core reset's fanout tree (eleven buf_1 to
+  buf_4 stages) in shift mode. Round 2's setup repair stopped with 121
+  endpoints (RSZ-0062); a third round has not run.
+- Capacitance and antennas. Two pins at 301 fF against 300, and two
+  antenna nets (ratios 230 and 201) after round 2's antenna round.
 - Clock tree. The routed core_clk skew is 1.461 ns against our bound of
-  0.5 ns. Three attempts did not close it (no trees below the gate copies,
-  macro sinks clustered like registers, hard blockages over the bank
-  stacks); the builder places buffers over the banks and in the tier gap,
-  and the legalizer moves them up to 534 um. 26 clock pins exceed 150 ps at
-  typical.
-- Antennas. 15 nets remain after one repair round on the routed database,
-  with ratios of 213 to 409 against 200. The
-  strict deck for the SRAM pins (`make antenna-strict`'s deck, run by hand on run E2's GDS in 42 minutes) found 186 markers, all Ant.b, against 7,410 on run D's unrepaired GDS.
-- ECO 2 on the fixed patch script: `equiv` and `rtl` now pass (6 of 6 each), and so do `frozen` and the scan shift (10,315 registers on 8 chains). Its route, limited to four passes, leaves 319 markers and 117 shorts, 156 of the markers around the new cells in the east strip and 152 in the base's band; more passes (`IPRX_ECO_ROUTE_ITERATIONS`) are the next step.
-- Neither ECO has been through timing, power, IR, gate simulation or the
-  decks, and neither has views. The base's views were written by the
-  recipe of `make views` called directly (`runs/route_e2.rst`), since make
-  would first rebuild the stages whose hooks changed after run E2 was
-  routed.
+  0.5 ns (run E's tree in runs E2 and E3). Three attempts did not close it
+  (no trees below the gate copies, macro sinks clustered like registers,
+  hard blockages over the bank stacks); the builder places buffers over the
+  banks and in the tier gap, and the legalizer moves them up to 534 um. 23
+  clock pins exceed 150 ps at typical.
+- The strict antenna deck for the SRAM pins (`make antenna-strict`'s deck)
+  was run on run E2's GDS only (186 markers, all Ant.b).
+- ECO 2's route stops after the script's four router passes with the
+  violations listed in the table; more passes (`IPRX_ECO_ROUTE_ITERATIONS`)
+  are the next step. Neither ECO has had the decks, gate simulation or
+  power and IR on its own database.
+- Views of run E3 and of the ECOs on it have not been written; run E2's
+  were (`runs/route_e2.rst`).
+- `make signoff` from a clean checkout has not run: the flow to a repaired
+  database takes about seven hours, sign-off another one and a half.
 - Mutant 6 (bank 1's read order stuck toward recovery) is caught by `make
   store-check-fail` but not by the sign-off's own mutant runs, which cannot
   reach inside the store.
@@ -135,8 +139,11 @@ base instead; that order has not run.
 - ECO patches, benches, specification text and review rows E1 to E16; the
   database scripts that carry them into the routed database (`make eco1`,
   `make eco2`) with their own cell count.
-- CI goes through global placement only. The last landed CI run took
-  1,315 s (21.9 minutes, commit a793d4b), against 46.7 minutes before.
+- CI goes through global placement only (46.7 minutes before).
+- The repair stage repairs on sign-off's parasitic corners, in two rounds
+  (`make repair`): func setup from -2.760 to -0.831 ns and shift from
+  -1.685 to -0.247 ns, with hold and slew met at every corner (run E3).
+- DRC: the kit's deck, main and extra rules, found no marker on run E3.
 
 ## Layout of the repository
 
@@ -176,7 +183,7 @@ base instead; that order has not run.
 | `make place-global` | ORFS flow through global placement and scan stitching (as in CI) |
 | `make place` | ORFS flow through placement with our hooks |
 | `make cts`, `make route`, `make finish` | clock trees, routing, and the final database with its GDS |
-| `make repair` | repair on the extracted routed database, incremental global and detailed routing, one antenna round, fill, final report and GDS again |
+| `make repair` | `IPRX_REPAIR_ROUNDS` (2) rounds, each: repair on the routed database with the last extraction scaled to sign-off's slow and fast corners, incremental global and detailed routing, antenna rounds, fill, final report and GDS again |
 | `make views`, `make eco1-views`, `make eco2-views` | hand-off views of each revision's database: Liberty at slow, typical and fast (one session each), abstract LEF, GDS, netlist, SPEF, SDC, the final report and sign-off's timing and IR reports, in `build/flow/views`, `build/eco1/views` and `build/eco2/views` |
 | `make antenna-strict` | the kit's antenna deck without its higher-metal driver credit, on the final GDS |
 | `make route-congestion-map`, `make route-crossings` | Metal4 and Metal5 usage maps of the global route, and the nets between channels by unit and bus |
@@ -199,8 +206,8 @@ only if the check fails there (`proofs-fail`, `reset-check-fail`,
 `floorplan-check-fail`, `eco-count-fail`, `eco-check-fail`).
 
 The test command, which CI runs, is `.ci/run`; it calls `make ci`. The
-last landed CI run (commit a793d4b) took 21.9 minutes, just over the
-20-minute aim.
+last landed CI run took 1,371 s (22.9 minutes), over the 20-minute aim,
+which is missed.
 
 The bench writes no input files: its streams are generated in
 `tb/iprx_tb.sv`, so there is no `tests/cases/` folder.
