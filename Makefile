@@ -162,9 +162,12 @@ signoff: repair
 
 # CI
 # The flow goes through global placement only, so that CI stays near 20
-# minutes. Legalization, the tree and routing run in make signoff.
-ci: mutants proofs proofs-fail reset-check reset-check-fail store-check store-check-fail cr-settle \
-    place-global early-global check-global
+# minutes. Legalization, the tree and routing run in make signoff. .ci/run
+# calls it with -j2: the flow's lane (listed first) beside the bench's. The
+# flow itself runs ORFS with -j1, whose stages are not written for parallel
+# make (a first try at -j2 stopped after its floorplan with no message).
+ci: place-global early-global check-global mutants proofs proofs-fail reset-check reset-check-fail \
+    store-check store-check-fail cr-settle
 
 clean:
 	rm -rf build/*

@@ -8,7 +8,7 @@ FLOW_GLOBAL_PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
 FLOW_PLACED = $(FLOW_RESULTS)/3_place.odb
 FLOW_FINAL = $(FLOW_RESULTS)/6_final.odb
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
 .PHONY: synth floorplan place-global place cts route finish repair antenna-strict views eco1-views eco2-views route-congestion-map route-crossings place-congestion place-picture route-picture \

@@ -148,3 +148,17 @@ database is the frozen outline's (39.1%, 119,446 um2 of buffers).
   PASS  utilization            placed cells 39.1% of the core less macros (below 48.0), core width 3384.96 um (frozen 3384.96), 119446 um2 of them buffers
   PASS  aspect                 1.533 (core 3384.96 x 2207.52 um, limits 1.35 to 1.65)
   scan_shift: PASS, 0 failed
+
+Two lanes
+---------
+
+``.ci/run`` now calls ``make -j2 --output-sync=target ci``, with the flow's
+targets listed first so that the flow (synthesis to global placement, the
+early sign-off run, the floorplan check and scan shift) runs beside the
+bench, mutants, proofs, reset and store checks. The first try stopped after
+the floorplan (``make: *** [flow/flow.mk:29: floorplan] Error 2``, no other
+message): the ORFS make inherited the job server and ran its own stages in
+parallel. With ``-j1`` on the ORFS call, ``.ci/run`` passed on a fresh clone
+of this record's commit with an empty HOME in 8 min 11 s (real time), beside
+a 14-thread detailed route: mutants 2 of 2 items (327 s), the floorplan
+check 0 failed (aspect 1.533), scan shift PASS on ``3_3_place_gp.odb``.

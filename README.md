@@ -206,8 +206,11 @@ only if the check fails there (`proofs-fail`, `reset-check-fail`,
 `floorplan-check-fail`, `eco-count-fail`, `eco-check-fail`).
 
 The test command, which CI runs, is `.ci/run`; it calls `make ci`. The
-last landed CI run took 1,371 s (22.9 minutes), over the 20-minute aim,
-which is missed.
+last landed CI run took 1,371 s (22.9 minutes), over the 20-minute aim.
+`make ci` now runs in two lanes (`make -j2`, the flow beside the bench):
+`.ci/run` passed in 8 min 11 s on a fresh clone with an empty HOME, beside
+a 14-thread detailed route (`runs/clean_build.rst`); a landed CI time for
+it is not yet known.
 
 The bench writes no input files: its streams are generated in
 `tb/iprx_tb.sv`, so there is no `tests/cases/` folder.
