@@ -253,6 +253,16 @@ placement repair, scan flops and buffers included.
      - 0
      - 20,877 after pass 1 (not finished)
      - not measured
+   * - run H: the whole flow of commit ee84439 from a clean build, both route hooks
+     - 19:36
+     - 140 / 210 / 106
+     - detailed route clean (0 after 7 passes); repair round 1 in detailed route
+     - -0.95 (flow's final report, before repair)
+     - -9.12
+     - not reported
+     - 0
+     - 0
+     - not measured
 
 In the row "first pass, 3310 um core", timing and area are taken after the
 clock tree and its repair, with propagated clocks and placement parasitics

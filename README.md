@@ -25,6 +25,11 @@ arrival log in the east strip. Run E's global route maps are
 f24c7fb) and so is the outline: core 3,384.96 x 2,207.52 um, die 3,405.12 x
 2,230.20 um (7.594 mm2, aspect 1.533).
 
+Run H (`runs/route_h.rst`, flow of commit ee84439 rebuilt from a clean
+build) routes with no violation, and sign-off's routing check passes on it
+before repair; its repair stage had not ended at this commit, so the
+table below is run E3's.
+
 The base figures below come from run E3 (`runs/route_e3.rst`): run E2's
 repaired database (run E's tree and route, `runs/route_e2.rst`) with a
 second round of the repair stage of commit 9b67ebb, which repairs on
@@ -71,18 +76,18 @@ mutants, gate simulation and the decks were not run on them.
 
 ## Open items
 
-- Routing. Every router violation of runs E to E3 lies in one band: the
-  top 7 um of the middle tier's banks at channel A. Nets that run along
-  channel A take Metal5 tracks just inside the bank edge, and their Metal4
-  drops into the channel cross the banks' Metal4 supply pins there. The
-  band's shorts also make the LVS short and most of the antenna and DRC
-  risk. Run F gave every SRAM pin a Metal2 track (the flipped tier's pins
-  had none, DRT-0418) and the band stayed (95 router violations, 94 in it;
-  `runs/route_f.rst`). Run G adds a Metal5 obstruction 10 um wide along each bank's pin edge
-  (`flow/scripts/pin_edge_keepout.tcl`) to run F's tracks. Its global route
-  had no overflow; its detailed route had reached pass 1 (56,779, then
-  20,877 router violations) when the machine that held it was replaced, so
-  its result is not known.
+- Routing: closed on run H's routed database before repair. Run H
+  (`runs/route_h.rst`) is the whole flow of commit ee84439 from a clean
+  build, with Metal2 tracks on every SRAM pin and a Metal5 obstruction
+  along each bank's pin edge. Its detailed route ended with no violation
+  after seven passes in 25 minutes, and sign-off's routing check found no
+  marker and no short there (the band of runs E to E3, at the middle
+  tier's pin edge, is gone). Its repair stage was still routing its first
+  round when this was written, so the repaired database is not judged,
+  and the table above is still run E3's.
+- LVS on run H: the compare did not run, since the GDS and the database of
+  the pair copied out for that sign-off run differ (78,518 shapes, 8,709
+  cells); not yet analysed.
 - Setup. The repair stage's second round (run E3) took func setup from
   -2.760 to -0.831 ns and shift from -1.685 to -0.247 ns. The worst paths
   left are weak gates (o21ai_1, nor4_2, nand3_1) on 80 to 120 fF of routed
@@ -144,6 +149,8 @@ mutants, gate simulation and the decks were not run on them.
   (`make repair`): func setup from -2.760 to -0.831 ns and shift from
   -1.685 to -0.247 ns, with hold and slew met at every corner (run E3).
 - DRC: the kit's deck, main and extra rules, found no marker on run E3.
+- Routing: no router violation and no sign-off routing marker or short on
+  run H (before repair), against 65 markers and 35 shorts on run E3.
 
 ## Layout of the repository
 
