@@ -82,6 +82,7 @@ the checks that had finished.
    PASS  size, placement, structure, bench 17 of 17, grid 7 of 7, crossings 7 of 7
    PASS  equiv 6 of 6, parasitics, corners, coverage, constrained, exceptions, sdc
    PASS  macros 19 of 19, power 5 of 5 (66.4 mW), ir 2 of 2 (0.29% VDD, 0.21% VSS)
+   PASS  gatesim      24 of 24 items passed, 2413 s
    FAIL  routing      6 of 8 items passed
          fail pending/rules/*: nothing fails under the pending row iprx:routing:rules/*: remove the row
          fail pending/shorts: nothing fails under the pending row iprx:routing:shorts: remove the row
@@ -99,8 +100,8 @@ mismatch between the GDS and the database of the copied pair, whose cause
 was not analysed (run E3's pair, written the same way by the flow, passed
 that stage); the hand copy into ``build/run_h0`` is the first suspect.
 Timing, slew, capacitance and antennas are those of a database before the
-repair stage, which exists for them. DRC, gate simulation, mutants and
-``rtl`` had not finished.
+repair stage, which exists for them. DRC, mutants and ``rtl`` had not
+finished.
 
 Repair stage
 ------------
@@ -110,8 +111,8 @@ sign-off's corner scaling. Its setup repair took the estimate from -2.999
 to -0.618 ns (318 resized, 102 buffers, 66 swaps; RSZ-0062 with 144
 endpoints left), hold repair -0.189 to +0.050 ns with 158 buffers, and the
 design repair 239 buffers and 48 resized cells on 317 nets. Its incremental
-detailed route went 8,533, 1,391, 1,184, 227, 66, 17 over its first six
-passes; it had not ended, and round 2 had not started, when this record was
+detailed route went 8,533, 1,391, 1,184, 227, 66, 17 and 16 over its first
+seven passes; it had not ended, and round 2 had not started, when this record was
 written.
 
 Not run
