@@ -112,8 +112,14 @@ the route and the final report and GDS in that folder. ECO 1 starts from
        with the ECO netlist on the 2,048 patterns, before any routing
    * - ``flow/scripts/eco_apply.tcl``
      - applies it to the routed database and routes the changed nets again
+   * - ``flow/scripts/eco_repair.tcl``
+     - the flow's repair stage, run once on the ECO database with every cell
+       and net of the start database kept (``IPRX_REPAIR_KEEP``): it sizes
+       the patch's cells, buffers the patch's nets, routes again and repairs
+       antennas (``IPRX_ECO_REPAIR_ROUNDS``, default 1)
    * - ``flow/scripts/eco_count.py``
-     - counts cells added, removed and moved against the start database
+     - counts cells added, removed and moved against the start database,
+       after the repair, so that its buffers and diodes count too
 
 The patch is found in these steps:
 

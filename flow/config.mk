@@ -173,6 +173,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 1
 export IPRX_ANTENNA_MARGIN ?= 30
 # Repair on the routed database's extracted parasitics (flow.mk, repair).
 export IPRX_ECO_SETUP_MARGIN ?= 0.05
+# Clock sinks above this slew at slow get a buffer of their own in the repair
+# stage (eco_repair.tcl, CLOCK-PIN SLEW); 0 turns it off.
+export IPRX_CLOCK_SLEW_SLOW ?= 0.16
 # Sign-off's parasitic corners: extracted capacitance times 1.12 at slow and
 # 0.88 at fast (the C_UNIT of its parasitics files).
 export IPRX_CAP_SCALE_SLOW = 1.12

@@ -218,6 +218,11 @@ ECO_LIMIT ?= 300
 # antennas are only checked unless IPRX_ECO_ANTENNA_ROUNDS is raised.
 IPRX_ECO_ROUTE_ITERATIONS ?= 3
 IPRX_ECO_ANTENNA_ROUNDS ?= 0
+# The patch's gates go in at the smallest size. The repair stage then runs on
+# the ECO database with every cell and net of the start database kept
+# (eco_repair.tcl, IPRX_REPAIR_KEEP): it sizes the patch's cells and buffers
+# its nets, routes again and repairs antennas. Its new cells are counted.
+IPRX_ECO_REPAIR_ROUNDS ?= 1
 ECO_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/*_typ_1p20V_25C.lib)
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk NUM_CORES=$(ECO_CORES)
@@ -251,6 +256,13 @@ define eco_steps
 	  IPRX_ECO_ANTENNA_ROUNDS=$(IPRX_ECO_ANTENNA_ROUNDS)
 	cp $(2)/$(ECO_RESULTS)/6_1_fill.sdc $(2)/$(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) WORK_HOME=$(2) do-6_report do-gds
+	for round in $$(seq 1 $(IPRX_ECO_REPAIR_ROUNDS)); do \
+	  cp $(2)/$(ECO_RESULTS)/6_final.odb $(2)/$(ECO_RESULTS)/6_final_round$$((round - 1)).odb && \
+	  $(ECO_ORFS) WORK_HOME=$(2) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_repair.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_repair_$$round IPRX_REPAIR_ROUND=$$round IPRX_REPAIR_KEEP=$(2)/eco/start.txt && \
+	  $(ECO_ORFS) WORK_HOME=$(2) do-6_report do-gds || exit 1; \
+	  awk 'NF == 0 {blank++} blank < 2' $(2)/reports/ihp-sg13g2/iprx/base/6_eco_repair_$${round}_before.rpt; \
+	done
 	$(call eco_count,$(1),$(2))
 endef
 

@@ -67,6 +67,73 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# CLOCK-PIN SLEW
+# Sign-off bounds the slew at every clock pin at 150 ps at typical. The
+# slowest clock pins hang on long leaf nets: branch points that the tree
+# builder moved off the banks drive registers up to 1.4 mm away. On each
+# clock net whose sinks see more than IPRX_CLOCK_SLEW_SLOW ns at the slow
+# corner (about 30 ps above the typical figure on such wire-bound pins),
+# those sinks move to a new buffer of the tree's kind at their centre, which
+# the net's driver then drives. The sinks gain one buffer of latency and
+# lose the long wire. An ECO revision keeps the base's tree, so this is
+# skipped when IPRX_REPAIR_KEEP is set.
+proc iprx_clock_slew {limit} {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    lappend sinks $pin
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1" *] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      lappend sinks $pin
+    }
+  }
+  set slow [dict create]
+  set worst 0.0
+  foreach pin $sinks {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} {
+      continue
+    }
+    set worst [expr {max($worst, $slew)}]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict lappend slow $net $iterm
+    }
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set number 0
+  dict for {net iterms} $slow {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set name "clkslew_$number"
+    set buffer [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $branch setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+      [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    $buffer setPlacementStatus PLACED
+    incr number
+  }
+  puts [format "eco repair: clock-pin slew over %.3f ns at %d sinks (worst %.3f ns) on %d nets, one buffer each" \
+    $limit [tcl::mathop::+ 0 {*}[lmap {net iterms} $slow {llength $iterms}]] $worst $number]
+}
+if {(![info exists ::env(IPRX_REPAIR_KEEP)] || $::env(IPRX_REPAIR_KEEP) eq "") && $::env(IPRX_CLOCK_SLEW_SLOW) > 0} {
+  iprx_clock_slew $::env(IPRX_CLOCK_SLEW_SLOW)
+}
+
 # LEGALIZATION
 # Only new and resized cells may move: the others are locked around the
 # legalizer and placed again after it. The cells that moved furthest are
@@ -116,6 +183,52 @@ proc iprx_legalize {placed label} {
 # Buffer removal merges two nets' global routes at the removed buffer's
 # pin, and on this database's routes it stopped repair with GRT-0703 (no
 # segment at the pin position), so setup repair keeps existing buffers.
+# ECO REVISIONS
+# On an ECO database the repair may change only what the ECO brought: every
+# cell of the database the ECO started from (IPRX_REPAIR_KEEP, its dump) is
+# kept as it is, and so is every net without a pin on an ECO cell. The
+# resizer then sizes the patch's own cells and buffers the patch's nets,
+# and the cells that it adds count against the ECO's cell limit. The marks
+# are cleared before the database is written.
+set keep_insts {}
+set keep_nets {}
+if {[info exists ::env(IPRX_REPAIR_KEEP)] && $::env(IPRX_REPAIR_KEEP) ne ""} {
+  set start_names [dict create]
+  set channel [open $::env(IPRX_REPAIR_KEEP)]
+  while {[gets $channel line] >= 0} {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] eq "I"} {
+      dict set start_names [lindex $fields 1] 1
+    }
+  }
+  close $channel
+  if {[dict size $start_names] == 0} {
+    error "eco repair: no cells read from $::env(IPRX_REPAIR_KEEP)"
+  }
+  set eco_nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $start_names [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend keep_insts $inst
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set eco_nets [$net getName] 1
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && ![dict exists $eco_nets [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend keep_nets $net
+    }
+  }
+  puts "eco repair: [llength $keep_insts] cells and [llength $keep_nets] nets of the start database kept,\
+    [dict size $eco_nets] nets on the ECO's cells open to repair"
+}
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(IPRX_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
   -skip_buffer_removal
@@ -123,6 +236,12 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 set kept [iprx_legalize $placed "after repair"]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 iprx_legalize $placed "after the second slew and capacitance repair"
+foreach inst $keep_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $keep_nets {
+  $net setDoNotTouch 0
+}
 check_placement -verbose
 global_route -end_incremental
 
