@@ -129,9 +129,18 @@ proc iprx_clock_slew {limit} {
   }
   puts [format "eco repair: clock-pin slew over %.3f ns at %d sinks (worst %.3f ns) on %d nets, one buffer each" \
     $limit [tcl::mathop::+ 0 {*}[lmap {net iterms} $slow {llength $iterms}]] $worst $number]
+  return $number
 }
 if {(![info exists ::env(IPRX_REPAIR_KEEP)] || $::env(IPRX_REPAIR_KEEP) eq "") && $::env(IPRX_CLOCK_SLEW_SLOW) > 0} {
-  iprx_clock_slew $::env(IPRX_CLOCK_SLEW_SLOW)
+  # The resizer refuses to start on nets changed after the estimate
+  # (EST-0104), so the estimate and the extracted parasitics are read again;
+  # the new branch nets keep their placement estimate.
+  if {[iprx_clock_slew $::env(IPRX_CLOCK_SLEW_SLOW)] > 0} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
+    }
+  }
 }
 
 # LEGALIZATION
