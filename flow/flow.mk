@@ -185,6 +185,22 @@ clock-check-final: repair
 	  IPRX_CLOCK_SDC=$(FLOW_DIR)/sdc/func.sdc \
 	  IPRX_CLOCK_REPORT=$(CLOCK_CHECK_DIR)/clock_tree_final.rpt $(CLOCK_CHECK)
 
+# Study of the tree's branch points (runs/route_i.rst): the tree database
+# with each clock buffer moved to its loads' centre, then the clock check on
+# it. IPRX_RECENTRE_SPAN bounds the loads' span of the buffers that move
+# (100000: all). Not part of the flow.
+CTS_STUDY = $(FLOW_WORK)/cts_study_$(IPRX_RECENTRE_SPAN)
+IPRX_RECENTRE_SPAN ?= 300
+clock-recentre-study: cts
+	mkdir -p $(CTS_STUDY)/results/ihp-sg13g2/iprx/base
+	cp $(FLOW_RESULTS)/4_1_cts.odb $(CTS_STUDY)/results/ihp-sg13g2/iprx/base/4_1_cts.odb
+	cp $(FLOW_RESULTS)/4_cts.sdc $(CTS_STUDY)/results/ihp-sg13g2/iprx/base/4_1_cts.sdc
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(CTS_STUDY) \
+	  NUM_CORES=1 run RUN_SCRIPT=$(FLOW_DIR)/scripts/clock_recentre_study.tcl RUN_LOG_NAME_STEM=recentre \
+	  IPRX_RECENTRE_MIN=50 IPRX_RECENTRE_SPAN=$(IPRX_RECENTRE_SPAN) IPRX_RECENTRE_OUT=$(CTS_STUDY)/recentred.odb
+	-IPRX_CLOCK_DB=$(CTS_STUDY)/recentred.odb IPRX_CLOCK_SDC=$(FLOW_DIR)/sdc/func.sdc \
+	  IPRX_CLOCK_REPORT=$(CTS_STUDY)/clock_tree.rpt $(CLOCK_CHECK)
+
 # The placed database has no tree, so the check must fail on it.
 clock-check-fail: place
 	@mkdir -p $(CLOCK_CHECK_DIR)

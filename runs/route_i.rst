@@ -1,0 +1,91 @@
+Run I: the committed flow again from a clean build, with the clock-pin slew repair
+==================================================================================
+
+Run I is ``make place FLOW_CORES=10``, ``make route FLOW_CORES=14`` and
+``make repair FLOW_CORES=14`` from an empty ``build/`` (the machine that held
+run H had been replaced), in ``build/run_i``, which ``build/flow`` points to.
+Synthesis to the routed database is the flow of commit ee84439, as in run H;
+the repair stage is that of commit fb81052 with the fix of the next commit
+(the estimate read again after the clock split, see below).
+
+Up to the routed database run I repeats run H exactly at the same thread
+counts: the same placement figures, the same tree, the same global route and
+the same seven detailed-route passes.
+
+.. code-block:: text
+
+   after repair and detailed placement, placement parasitics, slow corner
+   core_clk           -0.668      -64.591       145         -0.291
+   after the clock tree and repair
+   core_clk           -1.165      -57.443       179          0.050
+
+   detailed route, violations after each pass
+   56,779  20,877  20,048  843  108  71  0
+
+   on the routed database, before repair round 1, extracted parasitics
+   core_clk           -3.152    -1236.130      1384         -0.063
+   path delay         -0.199       -1.212         8              -
+
+Clock tree: where the slow clock pins come from
+-----------------------------------------------
+
+Own measurements on run I's tree database (``4_1_cts.odb``, placement
+parasitics): 39 register clock pins above 150 ps at typical (worst 699 ps,
+``u_sdi_fifo.level[1]``), 33 of them driven by the tree's ``sg13g2_buf_8``
+branch buffers and 6 by ``sg13g2_buf_16`` long-wire repeaters. Of 7,011
+clock buffers, 236 lie more than 200 um from the centre of their loads, up
+to 1.45 mm. Examples:
+
+.. code-block:: text
+
+   clkbuf_6_36_0_core_clk at (3222,1000); loads at x 2091 to 2171, y 512 to 765
+   clkbuf_7_73__f_core_clk_regs at (3222,1083); loads at y 43 to 138
+   clkbuf_7_66__f_core_clk_regs at (3234,747); loads at (2440..2600, 25..55)
+
+The tree builder runs in its obstruction-aware mode (``CTS-0201``: 13
+blockages from the placed macros). A branch point that falls on a bank is
+moved off it, and on this floorplan the nearest free rows are often the
+east strip (x near 3,222 um): the buffer then drives its whole subtree from
+there.
+
+A study moved each clock buffer to the centre of its loads, from the leaves
+up, repaired the long clock wires and legalized (``make
+clock-recentre-study``, ``flow/scripts/clock_recentre.tcl``; not part of
+the flow). Own clock check at slow, placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - register insertion (ns)
+     - core_clk skew (ns)
+     - clock pins over 150 ps at typical
+   * - run I as built
+     - 3.353 to 5.306
+     - 1.953
+     - 39
+   * - buffers whose loads span at most 300 um moved (378 buffers)
+     - 3.617 to 5.557
+     - 1.941
+     - 31
+   * - every clock buffer moved (611 buffers)
+     - 4.142 to 6.539
+     - 2.397
+     - 9
+
+Moving the buffers clears most slow pins but leaves long unbuffered input
+wires, and the tree is no longer balanced: the builder balanced the levels
+it built, not the wire it left after moving branch points. This is the
+fourth attempt at the skew that did not close it. The latest register is
+the same in every variant (bank 7's ``read_done``), about 0.5 ns after the
+next group.
+
+The repair stage therefore takes on the slow pins directly, where they are
+seen on the routed database: the sinks of a clock net above 0.16 ns at slow
+(about 30 ps above their typical figure on these wire-bound pins, measured
+pin by pin on the tree database) move to a new ``sg13g2_buf_8`` at their
+centre, which the net's driver then drives. On the tree database this took
+48 sinks on 35 nets to none above 0.16 ns before legalization. The first
+try on the routed database stopped with ``EST-0104`` (the resizer refuses
+nets changed after the estimate); the stage now estimates and reads the
+extracted parasitics again after the split.
