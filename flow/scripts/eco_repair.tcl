@@ -193,12 +193,15 @@ proc iprx_legalize {placed label} {
 # pin, and on this database's routes it stopped repair with GRT-0703 (no
 # segment at the pin position), so setup repair keeps existing buffers.
 # ECO REVISIONS
-# On an ECO database the repair may change only what the ECO brought: every
-# cell of the database the ECO started from (IPRX_REPAIR_KEEP, its dump) is
-# kept as it is, and so is every net without a pin on an ECO cell. The
-# resizer then sizes the patch's own cells and buffers the patch's nets,
-# and the cells that it adds count against the ECO's cell limit. The marks
-# are cleared before the database is written.
+# On an ECO database the repair may change only what the ECO brought and its
+# neighbours. The nets of the ECO's cells (those not in the start database,
+# IPRX_REPAIR_KEEP, its dump) are open to repair, and so is every cell with
+# a pin on one of them; every other net and cell is kept as it is. The
+# resizer then sizes the patch's cells and their neighbours and buffers the
+# patch's nets. A kept cell on an open net stopped the buffering with
+# RSZ-3006 (ECO 1 on run I), hence the neighbours. The cells that repair
+# adds or resizes count against the ECO's cell limit. The marks are cleared
+# before the database is written.
 set keep_insts {}
 set keep_nets {}
 if {[info exists ::env(IPRX_REPAIR_KEEP)] && $::env(IPRX_REPAIR_KEEP) ne ""} {
@@ -217,15 +220,30 @@ if {[info exists ::env(IPRX_REPAIR_KEEP)] && $::env(IPRX_REPAIR_KEEP) ne ""} {
   set eco_nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $start_names [$inst getName]]} {
-      $inst setDoNotTouch 1
-      lappend keep_insts $inst
       continue
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL"} {
+      if {$net ne "NULL" && ![$net isSpecial]} {
         dict set eco_nets [$net getName] 1
       }
+    }
+  }
+  set open_cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set neighbour 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $eco_nets [$net getName]]} {
+        set neighbour 1
+        break
+      }
+    }
+    if {$neighbour} {
+      incr open_cells
+    } else {
+      $inst setDoNotTouch 1
+      lappend keep_insts $inst
     }
   }
   foreach net [[ord::get_db_block] getNets] {
@@ -234,8 +252,8 @@ if {[info exists ::env(IPRX_REPAIR_KEEP)] && $::env(IPRX_REPAIR_KEEP) ne ""} {
       lappend keep_nets $net
     }
   }
-  puts "eco repair: [llength $keep_insts] cells and [llength $keep_nets] nets of the start database kept,\
-    [dict size $eco_nets] nets on the ECO's cells open to repair"
+  puts "eco repair: [llength $keep_insts] cells and [llength $keep_nets] nets kept;\
+    [dict size $eco_nets] nets on the ECO's cells and $open_cells cells on them open to repair"
 }
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
