@@ -113,10 +113,12 @@ the route and the final report and GDS in that folder. ECO 1 starts from
    * - ``flow/scripts/eco_apply.tcl``
      - applies it to the routed database and routes the changed nets again
    * - ``flow/scripts/eco_repair.tcl``
-     - the flow's repair stage, run once on the ECO database with every cell
-       and net of the start database kept (``IPRX_REPAIR_KEEP``): it sizes
-       the patch's cells, buffers the patch's nets, routes again and repairs
-       antennas (``IPRX_ECO_REPAIR_ROUNDS``, default 1)
+     - the flow's repair stage, run once on the ECO database with only the
+       patch's nets and the cells on them open (``IPRX_REPAIR_KEEP``); every
+       other cell and net of the start database is kept. It sizes those
+       cells, buffers those nets, routes again and repairs antennas
+       (``IPRX_ECO_REPAIR_ROUNDS``, default 1). The base's tree is kept: the
+       stage's clock-pin slew split does not run on an ECO
    * - ``flow/scripts/eco_count.py``
      - counts cells added, removed and moved against the start database,
        after the repair, so that its buffers and diodes count too

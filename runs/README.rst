@@ -263,6 +263,16 @@ placement repair, scan flops and buffers included.
      - 0
      - 0
      - not measured
+   * - run I: run H's flow again from a clean build, one round of the repair stage with the clock-pin slew split
+     - 19:36
+     - 140 / 210 / 106
+     - repair round 1 of 2; whole sign-off
+     - -1.865
+     - -100.2
+     - -0.117
+     - 0
+     - 0 (sign-off routing)
+     - not measured
 
 In the row "first pass, 3310 um core", timing and area are taken after the
 clock tree and its repair, with propagated clocks and placement parasitics
@@ -284,9 +294,14 @@ slow, hold at slow, DRC the routing check's markers and the area its
 cell area. Run E3's row is sign-off's too, with hold met at every corner;
 its area is the flow's final report's standard-cell area, fill included.
 Runs F and G stop after the detailed route: setup is the flow's at global
-route, DRC the router's count after its last pass.
+route, DRC the router's count after its last pass. Run I's row is
+sign-off's, as run E2's.
 
 The runs that decided something have their own record:
+
+- ``route_i.rst``: run I, where the slow clock pins come from, the clock
+  buffer study, the clock-pin slew split, and the whole sign-off after one
+  repair round.
 
 - ``place_repair.rst``: setup repair after detailed placement.
 - ``floorplan.rst``: column gaps, channel heights and soft blockages, judged

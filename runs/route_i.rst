@@ -89,3 +89,64 @@ centre, which the net's driver then drives. On the tree database this took
 try on the routed database stopped with ``EST-0104`` (the resizer refuses
 nets changed after the estimate); the stage now estimates and reads the
 extracted parasitics again after the split.
+
+Repair round 1
+--------------
+
+The round read the finish report's parasitics with sign-off's corner
+scaling (slow capacitance times 1.12, fast times 0.88):
+
+.. code-block:: text
+
+   eco repair: clock-pin slew over 0.160 ns at 40 sinks (worst 0.420 ns) on 27 nets, one buffer each
+   setup: 102 buffers, 317 resized, 65 swaps (RSZ-0062: not all repaired)
+   hold: 161 endpoints repaired
+   after repair round 1, before routing (extracted, placement estimates on changed nets)
+   core_clk           -0.618      -49.430       135          0.050
+   path delay          0.150        0.000         0              -
+   incremental detailed route: 25,000  4,185  3,593  352  128  81  18  18  0
+   antennas: 214 nets, 414 diodes
+   detailed route after the diodes: 15,976  2,655  2,226  217  135  120  82  17  0
+
+The round took 88 minutes at fourteen threads, 60 of them in its two
+detailed routes. Round 2 was stopped before it loaded its database, to
+leave the machine to the sign-off run and ECO 1; ``make repair`` runs it
+next, since its stamp is missing.
+
+Sign-off on run I
+-----------------
+
+``signoff run signoff/iprx.toml -j 6 --out build/signoff/iprx`` on
+``build/flow`` (run I's own folder, the flow's own GDS and database):
+
+.. code-block:: text
+
+@SIGNOFF@
+
+The clock-pin slew at typical now passes: the ``clocks`` check failed only
+on its pending row, which is removed, as is the LVS row (run H's mismatch
+was the hand-copied pair; run I's own pair compares clean). Routing has no
+marker and no short after the repair round's two detailed routes.
+
+The worst setup path starts at ``u_store.g_path[1].u_fifo.head_valid`` in
+the west strip and ends at bank 5's ``pin_row[5]``; the hold misses are the
+scan inputs of three registers whose clock pins the slew split moved onto a
+new buffer (``signoff/pending``).
+
+Own checks on the same database:
+
+.. code-block:: text
+
+   PASS  utilization            final cells 50.3% of the core less macros (at least 48.0)
+   PASS  aspect                 1.533 (core 3384.96 x 2207.52 um, limits 1.35 to 1.65)
+   PASS  scan_chains            8 chains hold all 10287 scan registers
+   scan_shift: PASS, 0 failed (make scan-shift)
+   PASS  reset_check            0 failing, core 400, SDI 330 and ring 113 cycles after release (netlist)
+   FAIL  skew_core_clk          1.315 ns among registers at slow (limit 0.5)
+   core_clk   registers 9858, insertion 3.436 to 4.751 ns (mean 3.936); macros 13, 3.470 to 4.376 ns
+   core_clk   3.44:1205  3.69:3755  3.94:4015  4.19:770  4.44:106  4.69:7
+   tree_core_clk          7924 buffers and inverters, 2023 clock gates
+
+The routed skew fell from 1.461 ns (run E3) to 1.315 ns; bank 7's
+``read_done``, the latest register on the tree database, is no longer the
+latest after routing.

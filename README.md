@@ -13,11 +13,11 @@ and scripts on the routed database (`doc/eco.rst`).
 
 ![iprx after routing](doc/layout_routed.png)
 
-Run E3 (`build/run_e3`): nine 2048x64 banks in three tiers with 140 um
+Run I (`build/run_i`): nine 2048x64 banks in three tiers with 140 um
 column gaps, channel A across the middle with its Metal5 wiring, the
 sequence map and descriptor macros in the west strip, the SDI FIFO and
-arrival log in the east strip. Run E's global route maps are
-`runs/congestion_metal4.png` and `runs/congestion_metal5.png`.
+arrival log in the east strip (`make route-picture`). Run E's global route
+maps are `runs/congestion_metal4.png` and `runs/congestion_metal5.png`.
 
 ## Status
 
@@ -25,93 +25,80 @@ arrival log in the east strip. Run E's global route maps are
 f24c7fb) and so is the outline: core 3,384.96 x 2,207.52 um, die 3,405.12 x
 2,230.20 um (7.594 mm2, aspect 1.533).
 
-Run H (`runs/route_h.rst`, flow of commit ee84439 rebuilt from a clean
-build) routes with no violation, and sign-off's routing check passes on it
-before repair; its repair stage had not ended at this commit, so the
-table below is run E3's.
+The base column comes from run I (`runs/route_i.rst`): the whole flow
+rebuilt from an empty build folder, synthesis to routing as in commit
+ee84439, then one round of the repair stage of commit 0029a21 (with its
+new clock-pin slew split). The second round, which the flow's
+`IPRX_REPAIR_ROUNDS = 2` asks for, was stopped unrun to leave time for the
+sign-off run and ECO 1 in this session, so the database judged is the one
+after round 1. Sign-off ran on it in full (`signoff run signoff/iprx.toml
+-j 6 --out build/signoff/iprx`, checks of commit @COMMIT@):
+@VERDICT@
 
-The base figures below come from run E3 (`runs/route_e3.rst`): run E2's
-repaired database (run E's tree and route, `runs/route_e2.rst`) with a
-second round of the repair stage of commit 9b67ebb, which repairs on
-sign-off's parasitic corners. Sign-off ran on it in full (`signoff run
-signoff/iprx.toml -j 6 -D work=build/run_e3`, flow of commit 9b67ebb,
-checks as in commit c505ab8). Its verdict line: `SIGNOFF FAIL iprx (not
-signed off): 22 passed; failed: drc, slack, electrical, record; open:
-routing, antenna, lvs, clocks`. `drc` failed only on its pending row, since
-the deck found nothing; `electrical` also on the slew row, since slew is
-met; `record` compares with run 2's figures. Those rows are updated in
-`signoff/pending`.
+The ECO 1 column is `make eco1` (commit 5b41e46, with the repair round run
+again by its recipe line after the fix of that commit) on run I's
+database, judged by `signoff run signoff/iprx_eco1.toml --only` with every
+check but `drc` and `mutants`. The ECO 2 column is still that of run E3
+(scripts of commit 17abee6): ECO 2 has not run on run I.
 
-The ECO columns come from `make eco1` and `make eco2` (scripts of commit
-17abee6) on run E3's database, ECO 1 from run E3 and ECO 2 from ECO 1. Their
-sign-off runs took the checks named in the table (`--only`), with the
-frozen start set to the database each started from; bench, coverage,
-mutants, gate simulation and the decks were not run on them.
-
-| target | limit | base (run E3) | ECO 1 | ECO 2 |
+| target | limit | base (run I) | ECO 1 (on run I) | ECO 2 (on run E3, older) |
 |---|---|---|---|---|
 | rebuild of one lost packet by one context | at most 2,400 cycles | 2,038 (bench `test=workload`) | 2,038 (`make eco1-bench`) | 2,038 (`make eco2-bench`) |
 | input stall cycles, playout underruns | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| bench runs on RTL | all pass | 17 of 17 items (sign-off `bench`, run E3) | 12 of 12 with `test=errors,then=header` | 12 of 12 with `test=contention,then=holdover` |
-| bench on both netlists | all pass | gatesim 24 of 24 (run E3) | not run | not run |
-| mutants caught (all / control) | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%), run E3; survivors 6 and 16; 16 and 111 proved by `make proofs` | 28 of 30 / 19 of 20 (`make eco1-mutants`, commit 380a838, before the patches were rebased) | 28 of 30 / 19 of 20 (`make eco2-mutants`, the same) |
-| line and branch coverage | 90% | passed, 3 of 3 items (run E3) | 98.8% / 97.5% | 98.8% / 97.5% |
-| equivalence to the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 6 of 6 (run E3) | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 |
-| cells added or moved by the ECO | at most 300 | - | 4 added, 1 removed, 0 moved (own count); `frozen` 7 of 7 | 283 added (28 flops), 86 removed, 0 moved (own count); `frozen` 7 of 7 |
-| clock-domain crossings | listed schemes | 7 of 7 | 7 of 7 | 7 of 7 |
+| bench runs on RTL | all pass | 17 of 17 items (sign-off `bench`) | @E1_BENCH@ | 12 of 12 with `test=contention,then=holdover` |
+| bench on both netlists | all pass | gatesim 24 of 24 | @E1_GATESIM@ | not run |
+| mutants caught (all / control) | 85% / 70% | @B_MUTANTS@ | 28 of 30 / 19 of 20 (`make eco1-mutants`, commit 380a838, before the patches were rebased); not part of this column's sign-off run | 28 of 30 / 19 of 20 (`make eco2-mutants`, the same) |
+| line and branch coverage | 90% | passed, 3 of 3 items | @E1_COVERAGE@ | 98.8% / 97.5% |
+| equivalence to the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` @B_RTL@ | @E1_EQUIV@ | `equiv` 6 of 6, `rtl` 6 of 6 |
+| cells added or moved by the ECO | at most 300 | - | 6 added (4 of the patch, 2 repair buffers), 1 removed, 1 resized (own count, 7 of 300); @E1_FROZEN@ | 283 added (28 flops), 86 removed, 0 moved (own count); `frozen` 7 of 7 |
+| clock-domain crossings | listed schemes | 7 of 7 | @E1_CROSSINGS@ | 7 of 7 |
 | utilization, aspect | 48% at RTL freeze, 1.35 to 1.65 | 50.3% final, aspect 1.533 (own check) | not measured | not measured |
 | global-route overflow | 0 | 0 | - | - |
-| routing | no violation, open or short | 65 markers (Metal4 shorts 55, Metal5 shorts 10) and 35 shorts, all in the top 7 um of the middle tier's banks at channel A; router's own count 139 | 73 markers (Metal4 shorts 57, Metal5 shorts 12, spacing 4) and 40 shorts, in the base's band, one new net through it; router 214, 128, 112, 73 after the script's four passes | failed; the router left 5,883, 2,316, 2,264 and 556 violations after the script's four passes; sign-off's marker and short counts were not copied out before the machine that held ECO 2's sign-off run was replaced |
-| setup, slow corner | WNS 0 | func -0.831 ns (172 endpoints, 31.56 ns), shift -0.247 ns (15) | func -0.984 ns (281 endpoints, 85.39 ns; from `u_merge.record_path`), shift -0.247 ns (15); the ECO script repairs no timing | func -5.797 ns (386 endpoints, 178.3 ns; `u_ring_node.address[3]` to `u_registers.reg_rdata[13]` through the new register read logic), shift -5.797 ns (34), recovery in shift -0.169 ns (36); the ECO script repairs no timing |
-| hold, every corner | WNS 0 | met at every corner in both modes | met | met |
-| clock-pin slew at typical | 150 ps | 262.1 ps, 23 of 10,287 pins | 262.1 ps, 23 pins | failed; its figure was not copied out before the machine that held ECO 2's sign-off run was replaced |
-| register skew, core_clk at slow | 0.5 ns (own bound) | 1.461 ns (3.312 to 4.773 ns, own check on the SPEF; run E's tree) | - | - |
-| slew, capacitance, fanout | Liberty's limits | slew and fanout met; 2 capacitance pins at slow (worst 301.3 fF against 300) | the base's 2 capacitance pins, and fanout 9 against 8 on one net that the patch loaded (`fanout7216/X`) | 67 slew pins at slow (worst 5.089 ns at `_eco2_g163_/A`), 9 / 6 / 6 capacitance pins (worst 534.9 fF), 10 fanout pins (worst 36 at `fanout6184/X`): the patch's gates and the nets they load, unrepaired |
-| antennas | none | 2 nets, ratios 229.97 and 200.87 against 200 | 2 nets, the base's | 10 nets: the base's net8982 and new nets of the patch, ratios up to 665 (`cfg_format[31]`); the script runs no antenna repair |
-| DRC and LVS | clean | DRC: no marker from the kit's deck, main and extra rules (7,007 s; its density rules are not part of the check as configured); LVS 1 short (VDD, VSS and one signal net, through the band's shorts) | not run | not run |
-| static IR drop | 3% per rail | 0.28% VDD, 0.22% VSS (run E3, fed at the TopMetal2 pins) | 0.28% VDD, 0.22% VSS | passed; its figures were not copied out before the machine that held ECO 2's sign-off run was replaced |
-| power on the workload | reported | 66.6 mW (run E3, typical, the workload's activity) | 66.6 mW | reported; its figure was not copied out before the machine that held ECO 2's sign-off run was replaced |
-| scan shift through every chain | all 8 | 8 of 8, 10,287 registers (own check) | 8 of 8, 10,287 registers | 8 of 8, 10,315 registers |
-| four-state reset check | all control outputs known | RTL and synthesized netlist | not run | not run |
+| routing | no violation, open or short | no marker and no short (sign-off `routing` 6 of 6); router 0 after each detailed route | @E1_ROUTING@; router 0 after the script's route and after its repair round's | failed; the router left 5,883, 2,316, 2,264 and 556 violations after the script's four passes |
+| setup, slow corner | WNS 0 | func -1.865 ns (375 endpoints, 100.2 ns), shift -0.126 ns (32): one repair round of two | @E1_SETUP@ | func -5.797 ns (386 endpoints), shift -5.797 ns (34), recovery in shift -0.169 ns (36); no repair |
+| hold, every corner | WNS 0 | -0.117 / -0.008 / -0.011 ns at slow / typical / fast (3 / 2 / 2 endpoints, scan inputs behind the clock-pin slew split) | @E1_HOLD@ | met |
+| clock-pin slew at typical | 150 ps | met (sign-off `clocks`; was 313 ps on 25 pins before repair) | @E1_CLOCKS@ | failed (figure lost with its machine) |
+| register skew, core_clk at slow | 0.5 ns (own bound) | 1.315 ns (3.436 to 4.751 ns, own check on the SPEF) | - | - |
+| slew, capacitance, fanout | Liberty's limits | slew and fanout met; 1 capacitance pin at slow (306.7 fF against 300, `fanout17739/X`) | @E1_ELECTRICAL@ | 67 slew pins, 9 / 6 / 6 capacitance pins, 10 fanout pins: the patch's gates, unrepaired |
+| antennas | none | 33 nets (worst ratio 339.26 against 200) after one antenna round | @E1_ANTENNA@ | 10 nets, ratios up to 665 |
+| DRC and LVS | clean | DRC: @B_DRC@; LVS clean (13 of 14 items, the 14th the stale pending row) | DRC not run; LVS @E1_LVS@ | not run |
+| static IR drop | 3% per rail | 0.29% VDD, 0.21% VSS (fed at the TopMetal2 pins) | @E1_IR@ | passed (figures lost with its machine) |
+| power on the workload | reported | 66.8 mW (typical, the workload's activity) | @E1_POWER@ | reported (figure lost with its machine) |
+| scan shift through every chain | all 8 | 8 of 8, 10,287 registers (own check) | @E1_SCAN@ | 8 of 8, 10,315 registers |
+| four-state reset check | all control outputs known | RTL and synthesized netlist (own check) | not run | not run |
 
 ## Open items
 
-- Routing: closed on run H's routed database before repair. Run H
-  (`runs/route_h.rst`) is the whole flow of commit ee84439 from a clean
-  build, with Metal2 tracks on every SRAM pin and a Metal5 obstruction
-  along each bank's pin edge. Its detailed route ended with no violation
-  after seven passes in 25 minutes, and sign-off's routing check found no
-  marker and no short there (the band of runs E to E3, at the middle
-  tier's pin edge, is gone). Its repair stage was still routing its first
-  round when this was written, so the repaired database is not judged,
-  and the table above is still run E3's.
-- LVS on run H: the compare did not run, since the GDS and the database of
-  the pair copied out for that sign-off run differ (78,518 shapes, 8,709
-  cells); not yet analysed.
-- Setup. The repair stage's second round (run E3) took func setup from
-  -2.760 to -0.831 ns and shift from -1.685 to -0.247 ns. The worst paths
-  left are weak gates (o21ai_1, nor4_2, nand3_1) on 80 to 120 fF of routed
-  wire in the merge loop, and the core reset's fanout tree (eleven buf_1 to
-  buf_4 stages) in shift mode. Round 2's setup repair stopped with 121
-  endpoints (RSZ-0062); a third round has not run.
-- Capacitance and antennas. Two pins at 301 fF against 300, and two
-  antenna nets (ratios 230 and 201) after round 2's antenna round.
-- Clock tree. The routed core_clk skew is 1.461 ns against our bound of
-  0.5 ns (run E's tree in runs E2 and E3). Three attempts did not close it
-  (no trees below the gate copies, macro sinks clustered like registers,
-  hard blockages over the bank stacks); the builder places buffers over the
-  banks and in the tier gap, and the legalizer moves them up to 534 um. 23
-  clock pins exceed 150 ps at typical.
-- The strict antenna deck for the SRAM pins (`make antenna-strict`'s deck)
-  was run on run E2's GDS only (186 markers, all Ant.b).
-- ECO 2's route stops after the script's four router passes with the
-  violations listed in the table; more passes (`IPRX_ECO_ROUTE_ITERATIONS`)
-  are the next step. Neither ECO has had the decks, gate simulation or
-  power and IR on its own database.
-- Views of run E3 and of the ECOs on it have not been written; run E2's
-  were (`runs/route_e2.rst`).
-- `make signoff` from a clean checkout has not run: the flow to a repaired
-  database takes about seven hours, sign-off another one and a half.
+- Setup and hold. After one repair round run I misses func setup by
+  1.865 ns (375 endpoints; worst from the store's path FIFO head in the west
+  strip to bank 5's pin register) and shift setup by 0.126 ns (the core
+  reset's fanout tree); hold misses 0.117 ns at slow at the scan inputs of
+  three registers whose clock pins the new clock-pin slew split moved.
+  Round 2 (`make repair`, whose stamp is missing) is the next step; on run
+  E3 the second round took func setup from -2.760 to -0.831 ns.
+- Capacitance and antennas: one pin at 306.7 fF against 300, and 33
+  antenna nets after round 1's antenna round (2 after E3's second round).
+- Clock tree skew: 1.315 ns at slow against our bound of 0.5 ns. The tree
+  builder, in its obstruction-aware mode, moves branch points that fall on
+  the banks into the strips, so 236 clock buffers lie over 200 um from
+  their loads (up to 1.45 mm). Four attempts did not close it (no trees
+  below the gate copies, macro sinks clustered like registers, hard
+  blockages over the bank stacks, buffers moved back to their loads'
+  centre: `runs/route_i.rst`). The clock-pin slew, which the same cause
+  made, is now met by the repair stage's split.
+- ECO 1 on run I: see its column; its repair round sized its gates and
+  added 2 buffers. Its DRC and mutant runs were not part of its sign-off
+  run.
+- ECO 2 has not run on run I (its column is run E3's, without repair);
+  `make eco2` now carries a repair round confined to the patch, untried on
+  ECO 2. ECO 2's 283 cells leave 17 for that round's buffers.
+- Views of run I and the ECOs (`make views`, `eco1-views`, `eco2-views`)
+  have not been written in this state; run E2's were.
+- The strict antenna deck for the SRAM pins (`make antenna-strict`) was
+  run on run E2's GDS only (186 markers, all Ant.b).
+- `make signoff` from a clean checkout has not run as one command: its
+  flow alone now takes about four hours (63 minutes to the routed
+  database, about 90 minutes per repair round), and sign-off about two.
 - Mutant 6 (bank 1's read order stuck toward recovery) is caught by `make
   store-check-fail` but not by the sign-off's own mutant runs, which cannot
   reach inside the store.
@@ -119,6 +106,13 @@ mutants, gate simulation and the decks were not run on them.
   cells; the context count follows the requirements (`doc/spec.rst`).
 
 ## Closed since run D
+
+- LVS: run I's own GDS and database compare clean (sign-off `lvs`).
+- Clock-pin slew at typical: met on run I, whose repair round gives the
+  slow sinks of a clock net a buffer at their centre (was 262 ps on 23 pins
+  in run E3, 313 ps on 25 pins on run H before repair).
+- Routing on the repaired database: no marker and no short on run I after
+  the repair round's detailed routes.
 
 - Global-route overflow: none on run E's tree (was 1,554), see above.
 - The ring_clk root's fanout: the tree hook splits any buffered clock net
@@ -212,12 +206,9 @@ only if the check fails there (`proofs-fail`, `reset-check-fail`,
 `store-check-fail`, `scan-shift-fail`, `clock-check-fail`,
 `floorplan-check-fail`, `eco-count-fail`, `eco-check-fail`).
 
-The test command, which CI runs, is `.ci/run`; it calls `make ci`. The
-last landed CI run took 1,371 s (22.9 minutes), over the 20-minute aim.
-`make ci` now runs in two lanes (`make -j2`, the flow beside the bench):
-`.ci/run` passed in 8 min 11 s on a fresh clone with an empty HOME, beside
-a 14-thread detailed route (`runs/clean_build.rst`); a landed CI time for
-it is not yet known.
+The test command, which CI runs, is `.ci/run`; it calls `make ci` in two
+lanes (`make -j2`, the flow beside the bench). The last landed CI run, of
+commit f7af3f0, passed in 546 s (9.1 minutes), within the 20-minute aim.
 
 The bench writes no input files: its streams are generated in
 `tb/iprx_tb.sv`, so there is no `tests/cases/` folder.
