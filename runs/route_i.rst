@@ -121,7 +121,25 @@ Sign-off on run I
 
 .. code-block:: text
 
-@SIGNOFF@
+   SIGNOFF FAIL iprx (not signed off): 24 passed; failed: lvs, slack, clocks;
+     open: antenna, electrical, record; not applicable: frozen, rebuilt, levels, faults
+   PASS  lock, design, size, structure, placement, grid, crossings, equiv 6 of 6,
+         coverage 3 of 3, bench 17 of 17, parasitics, corners, exceptions,
+         constrained, sdc 24 of 24, macros 19 of 19, routing 6 of 6, goals 4 of 4
+   PASS  power 5 of 5 (66.8 mW at typical on the workload), ir 2 of 2
+         (0.29% VDD, 0.21% VSS, fed at the TopMetal2 pins)
+   PASS  gatesim 24 of 24, rtl 6 of 6, mutants 2 of 2 (all 28 of 30, control
+         19 of 20; survivors 6, 16 and 111)
+   PASS  drc          3 of 3 items, 5,910 s (the kit's deck; density not checked)
+   FAIL  lvs          13 of 14: only the stale pending row iprx:lvs:shorts
+   FAIL  clocks       22 of 23: only the stale pending row iprx:clocks:slew/*
+   FAIL  slack        setup func -1.8652 ns (375 of 23,465 endpoints, 100.2 ns),
+                      shift -0.12637 ns (32, 1.946 ns);
+                      hold -0.11736 / -0.008233 / -0.011342 ns at slow / typ / fast
+                      (3 / 2 / 2 endpoints)
+   OPEN  electrical   1 capacitance pin at slow, fanout17739/X 306.7 fF
+   OPEN  antenna      33 nets (net12410 ratio 339.26 on Metal4 at fanout12411/A)
+   OPEN  record       runs/signoff.csv still holds run 2's figures
 
 The clock-pin slew at typical now passes: the ``clocks`` check failed only
 on its pending row, which is removed, as is the LVS row (run H's mismatch
@@ -150,3 +168,24 @@ Own checks on the same database:
 The routed skew fell from 1.461 ns (run E3) to 1.315 ns; bank 7's
 ``read_done``, the latest register on the tree database, is no longer the
 latest after routing.
+
+Views
+-----
+
+``make views`` (recipe run with ``-o repair``, since the second repair
+round is not wanted here) wrote the hand-off views of run I into
+``build/flow/views``, Liberty in one session per corner. Excerpts:
+
+.. code-block:: text
+
+   iprx.lef      SIZE 3405.12 BY 2230.2, 258 pins
+   iprx_slow.lib 258 pins, 10 buses, 435 timing arcs; core_clk tree path 3.251 to 4.505 ns
+   iprx_typ.lib  the same pins and arcs; core_clk tree path 2.207 to 3.019 ns
+   iprx_fast.lib the same pins and arcs; core_clk tree path 1.548 to 2.177 ns
+   6_final.gds, 6_final.v, 6_final.spef, 6_final.sdc, 6_finish.rpt, signoff/timing, signoff/ir
+
+Not run on run I
+----------------
+
+Repair round 2, the strict antenna deck, ``make signoff`` as one command
+from a clean checkout, and ``signoff run --release``.

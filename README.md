@@ -32,8 +32,13 @@ new clock-pin slew split). The second round, which the flow's
 `IPRX_REPAIR_ROUNDS = 2` asks for, was stopped unrun to leave time for the
 sign-off run and ECO 1 in this session, so the database judged is the one
 after round 1. Sign-off ran on it in full (`signoff run signoff/iprx.toml
--j 6 --out build/signoff/iprx`, checks of commit @COMMIT@):
-@VERDICT@
+-j 6 --out build/signoff/iprx`, checks of commit 5b41e46, pending rows as at that commit):
+`SIGNOFF FAIL iprx (not signed off): 24 passed; failed: lvs, slack,
+clocks; open: antenna, electrical, record`. `lvs` and `clocks` failed only
+on their pending rows, since LVS is clean and the clock-pin slew is met;
+those rows are removed. `slack` fails on setup in both modes and on hold;
+the hold misses now have a pending row. DRC passed (the kit's deck, no
+marker; its density rules are not part of the check as configured).
 
 The ECO 1 column is `make eco1` (commit 5b41e46, with the repair round run
 again by its recipe line after the fix of that commit) on run I's
@@ -47,9 +52,9 @@ check but `drc` and `mutants`. The ECO 2 column is still that of run E3
 | input stall cycles, playout underruns | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 | bench runs on RTL | all pass | 17 of 17 items (sign-off `bench`) | @E1_BENCH@ | 12 of 12 with `test=contention,then=holdover` |
 | bench on both netlists | all pass | gatesim 24 of 24 | @E1_GATESIM@ | not run |
-| mutants caught (all / control) | 85% / 70% | @B_MUTANTS@ | 28 of 30 / 19 of 20 (`make eco1-mutants`, commit 380a838, before the patches were rebased); not part of this column's sign-off run | 28 of 30 / 19 of 20 (`make eco2-mutants`, the same) |
+| mutants caught (all / control) | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%); survivors 6 and 16 (all) and 111 (control); 16 and 111 proved by `make proofs` | 28 of 30 / 19 of 20 (`make eco1-mutants`, commit 380a838, before the patches were rebased); not part of this column's sign-off run | 28 of 30 / 19 of 20 (`make eco2-mutants`, the same) |
 | line and branch coverage | 90% | passed, 3 of 3 items | @E1_COVERAGE@ | 98.8% / 97.5% |
-| equivalence to the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` @B_RTL@ | @E1_EQUIV@ | `equiv` 6 of 6, `rtl` 6 of 6 |
+| equivalence to the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 6 of 6 | @E1_EQUIV@ | `equiv` 6 of 6, `rtl` 6 of 6 |
 | cells added or moved by the ECO | at most 300 | - | 6 added (4 of the patch, 2 repair buffers), 1 removed, 1 resized (own count, 7 of 300); @E1_FROZEN@ | 283 added (28 flops), 86 removed, 0 moved (own count); `frozen` 7 of 7 |
 | clock-domain crossings | listed schemes | 7 of 7 | @E1_CROSSINGS@ | 7 of 7 |
 | utilization, aspect | 48% at RTL freeze, 1.35 to 1.65 | 50.3% final, aspect 1.533 (own check) | not measured | not measured |
@@ -61,7 +66,7 @@ check but `drc` and `mutants`. The ECO 2 column is still that of run E3
 | register skew, core_clk at slow | 0.5 ns (own bound) | 1.315 ns (3.436 to 4.751 ns, own check on the SPEF) | - | - |
 | slew, capacitance, fanout | Liberty's limits | slew and fanout met; 1 capacitance pin at slow (306.7 fF against 300, `fanout17739/X`) | @E1_ELECTRICAL@ | 67 slew pins, 9 / 6 / 6 capacitance pins, 10 fanout pins: the patch's gates, unrepaired |
 | antennas | none | 33 nets (worst ratio 339.26 against 200) after one antenna round | @E1_ANTENNA@ | 10 nets, ratios up to 665 |
-| DRC and LVS | clean | DRC: @B_DRC@; LVS clean (13 of 14 items, the 14th the stale pending row) | DRC not run; LVS @E1_LVS@ | not run |
+| DRC and LVS | clean | DRC: no marker from the kit's deck (5,910 s; density not checked); LVS clean (13 of 14 items, the 14th the stale pending row) | DRC not run; LVS @E1_LVS@ | not run |
 | static IR drop | 3% per rail | 0.29% VDD, 0.21% VSS (fed at the TopMetal2 pins) | @E1_IR@ | passed (figures lost with its machine) |
 | power on the workload | reported | 66.8 mW (typical, the workload's activity) | @E1_POWER@ | reported (figure lost with its machine) |
 | scan shift through every chain | all 8 | 8 of 8, 10,287 registers (own check) | @E1_SCAN@ | 8 of 8, 10,315 registers |
@@ -92,8 +97,10 @@ check but `drc` and `mutants`. The ECO 2 column is still that of run E3
 - ECO 2 has not run on run I (its column is run E3's, without repair);
   `make eco2` now carries a repair round confined to the patch, untried on
   ECO 2. ECO 2's 283 cells leave 17 for that round's buffers.
-- Views of run I and the ECOs (`make views`, `eco1-views`, `eco2-views`)
-  have not been written in this state; run E2's were.
+- Views: run I's were written by `make views` (`runs/route_i.rst`,
+  Liberty at slow, typical and fast, LEF, GDS, netlist, SPEF, SDC); the
+  ECO revisions' (`make eco1-views`, `eco2-views`) have not been written on
+  run I.
 - The strict antenna deck for the SRAM pins (`make antenna-strict`) was
   run on run E2's GDS only (186 markers, all Ant.b).
 - `make signoff` from a clean checkout has not run as one command: its
