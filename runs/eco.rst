@@ -332,6 +332,64 @@ Neither script repairs timing, slew or antennas: the patch's gates go in
 at minimum size. Running the repair stage on each ECO database is the next
 step.
 
+On run I's repaired database
+----------------------------
+
+``make eco1`` (commit fb81052, ``ECO_CORES=8 IPRX_DETAILED_ROUTE_ITERATIONS=8
+MAX_REPAIR_ANTENNAS_ITER_DRT=0``) ran on run I after its first repair round
+(``route_i.rst``). The patch was the same as on runs D and E3 (4 cells added,
+1 removed; pre-route check passed on 2,048 patterns), and the script's route
+ended clean: 149, 34, 25 and 0 violations. Its new repair round then
+stopped at once with ``RSZ-3006``: a kept cell's pin on an open ECO net
+blocked the buffer before its loads. With the cells on the ECO's nets open
+as well (commit 5b41e46), the repair round was run again by its recipe line
+on the database that the recipe's earlier steps had written:
+
+.. code-block:: text
+
+   eco repair: 12 nets on the ECO's cells open to repair
+   repair_design: 1 buffer (fanout), 1 resized
+   repair_timing: 1 buffer, 5 resized, 1 pin swap (RSZ-0062 on the base's paths)
+   detailed route: 140, 20, 25, 0
+   cells_added 6 (4 of the patch, fanout18062, rebuffer18063)
+   cells_removed 1
+   cells_moved 1 (1 of them resized: _72972_, sg13g2_inv_16)
+   PASS  eco_cells: 7 added and moved, limit 300
+
+Sign-off: ``signoff run signoff/iprx_eco1.toml -j 6 --out
+build/signoff/iprx_eco1 --only`` with every check but ``drc`` and
+``mutants``, which were left out for time:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, placement, grid, crossings 7 of 7,
+         bench 17 of 17, equiv 6 of 6, parasitics, corners, coverage 3 of 3,
+         frozen 7 of 7, macros 19 of 19, exceptions, clocks 22 of 22,
+         constrained, sdc, power 5 of 5 (66.8 mW), routing 6 of 6,
+         ir 2 of 2 (0.29% VDD, 0.21% VSS), gatesim 24 of 24, rtl 6 of 6
+   FAIL  slack        setup func -1.8675 ns (393 of 23,465 endpoints, 103.4 ns), shift -0.126 ns (32);
+                      hold the base's 3 / 2 / 2 endpoints
+   FAIL  electrical   the base's capacitance pin, fanout17739/X 306.7 fF
+   FAIL  antenna      34 nets (the base's 33 and one more)
+   PASS  lvs          13 of 13
+   ERROR record       runs/signoff.csv has no row for iprx_eco1
+   SIGNOFF FAIL iprx_eco1 (not signed off): 24 passed; failed: antenna, slack,
+     electrical, record; not run: mutants, drc, rebuilt, levels, goals, faults
+
+Scan shift on ECO 1's database (``scripts/scan_shift.sh``): 8 of 8 chains,
+10,287 registers. ``make eco1-views`` wrote its views in ``build/eco1/views``.
+
+The slack, capacitance and 33 of the antenna nets are the base's; ECO 1's
+configuration has no pending rows of its own, so they fail rather than
+stay open there. Eighteen more func endpoints miss than on the base; they
+were not analysed.
+
+``make eco2`` was started on ECO 1's database in the same session
+(``ECO_CORES=4``): its patch now has 266 cells (28 registers) and removes
+74, and its pre-route check passed on 2,048 patterns. The script's route left 5,799, 2,167, 1,909 and 135
+violations after its four passes; its report, repair round and count had
+not run when this record was written, so ECO 2 has no figure on run I yet.
+
 Not run or open
 ---------------
 

@@ -43,33 +43,36 @@ marker; its density rules are not part of the check as configured).
 The ECO 1 column is `make eco1` (commit 5b41e46, with the repair round run
 again by its recipe line after the fix of that commit) on run I's
 database, judged by `signoff run signoff/iprx_eco1.toml --only` with every
-check but `drc` and `mutants`. The ECO 2 column is still that of run E3
+check but `drc` and `mutants`: `SIGNOFF FAIL iprx_eco1 (not signed off):
+24 passed; failed: antenna, slack, electrical, record`. `record` has no
+row for ECO 1 in `runs/signoff.csv` yet; the others are the base's misses.
+Its views were written by `make eco1-views`. The ECO 2 column is still that of run E3
 (scripts of commit 17abee6): ECO 2 has not run on run I.
 
 | target | limit | base (run I) | ECO 1 (on run I) | ECO 2 (on run E3, older) |
 |---|---|---|---|---|
 | rebuild of one lost packet by one context | at most 2,400 cycles | 2,038 (bench `test=workload`) | 2,038 (`make eco1-bench`) | 2,038 (`make eco2-bench`) |
 | input stall cycles, playout underruns | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| bench runs on RTL | all pass | 17 of 17 items (sign-off `bench`) | @E1_BENCH@ | 12 of 12 with `test=contention,then=holdover` |
-| bench on both netlists | all pass | gatesim 24 of 24 | @E1_GATESIM@ | not run |
+| bench runs on RTL | all pass | 17 of 17 items (sign-off `bench`) | 17 of 17 items (sign-off `bench` with the ECO's design) | 12 of 12 with `test=contention,then=holdover` |
+| bench on both netlists | all pass | gatesim 24 of 24 | gatesim 24 of 24 | not run |
 | mutants caught (all / control) | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%); survivors 6 and 16 (all) and 111 (control); 16 and 111 proved by `make proofs` | 28 of 30 / 19 of 20 (`make eco1-mutants`, commit 380a838, before the patches were rebased); not part of this column's sign-off run | 28 of 30 / 19 of 20 (`make eco2-mutants`, the same) |
-| line and branch coverage | 90% | passed, 3 of 3 items | @E1_COVERAGE@ | 98.8% / 97.5% |
-| equivalence to the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 6 of 6 | @E1_EQUIV@ | `equiv` 6 of 6, `rtl` 6 of 6 |
-| cells added or moved by the ECO | at most 300 | - | 6 added (4 of the patch, 2 repair buffers), 1 removed, 1 resized (own count, 7 of 300); @E1_FROZEN@ | 283 added (28 flops), 86 removed, 0 moved (own count); `frozen` 7 of 7 |
-| clock-domain crossings | listed schemes | 7 of 7 | @E1_CROSSINGS@ | 7 of 7 |
+| line and branch coverage | 90% | passed, 3 of 3 items | passed, 3 of 3 items | 98.8% / 97.5% |
+| equivalence to the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 |
+| cells added or moved by the ECO | at most 300 | - | 6 added (4 of the patch, 2 repair buffers), 1 removed, 1 resized (own count, 7 of 300); `frozen` 7 of 7 | 283 added (28 flops), 86 removed, 0 moved (own count); `frozen` 7 of 7 |
+| clock-domain crossings | listed schemes | 7 of 7 | 7 of 7 | 7 of 7 |
 | utilization, aspect | 48% at RTL freeze, 1.35 to 1.65 | 50.3% final, aspect 1.533 (own check) | not measured | not measured |
 | global-route overflow | 0 | 0 | - | - |
-| routing | no violation, open or short | no marker and no short (sign-off `routing` 6 of 6); router 0 after each detailed route | @E1_ROUTING@; router 0 after the script's route and after its repair round's | failed; the router left 5,883, 2,316, 2,264 and 556 violations after the script's four passes |
-| setup, slow corner | WNS 0 | func -1.865 ns (375 endpoints, 100.2 ns), shift -0.126 ns (32): one repair round of two | @E1_SETUP@ | func -5.797 ns (386 endpoints), shift -5.797 ns (34), recovery in shift -0.169 ns (36); no repair |
-| hold, every corner | WNS 0 | -0.117 / -0.008 / -0.011 ns at slow / typical / fast (3 / 2 / 2 endpoints, scan inputs behind the clock-pin slew split) | @E1_HOLD@ | met |
-| clock-pin slew at typical | 150 ps | met (sign-off `clocks`; was 313 ps on 25 pins before repair) | @E1_CLOCKS@ | failed (figure lost with its machine) |
+| routing | no violation, open or short | no marker and no short (sign-off `routing` 6 of 6); router 0 after each detailed route | no marker and no short (`routing` 6 of 6); router 0 after the script's route and after its repair round's | failed; the router left 5,883, 2,316, 2,264 and 556 violations after the script's four passes |
+| setup, slow corner | WNS 0 | func -1.865 ns (375 endpoints, 100.2 ns), shift -0.126 ns (32): one repair round of two | func -1.868 ns (393 endpoints, 103.4 ns), shift -0.126 ns (32); the worst path is the base's, and 18 more func endpoints miss than on the base (375), not analysed | func -5.797 ns (386 endpoints), shift -5.797 ns (34), recovery in shift -0.169 ns (36); no repair |
+| hold, every corner | WNS 0 | -0.117 / -0.008 / -0.011 ns at slow / typical / fast (3 / 2 / 2 endpoints, scan inputs behind the clock-pin slew split) | the base's 3 / 2 / 2 endpoints (-0.117 / -0.005 / -0.011 ns) | met |
+| clock-pin slew at typical | 150 ps | met (sign-off `clocks`; was 313 ps on 25 pins before repair) | met (`clocks` 22 of 22) | failed (figure lost with its machine) |
 | register skew, core_clk at slow | 0.5 ns (own bound) | 1.315 ns (3.436 to 4.751 ns, own check on the SPEF) | - | - |
-| slew, capacitance, fanout | Liberty's limits | slew and fanout met; 1 capacitance pin at slow (306.7 fF against 300, `fanout17739/X`) | @E1_ELECTRICAL@ | 67 slew pins, 9 / 6 / 6 capacitance pins, 10 fanout pins: the patch's gates, unrepaired |
-| antennas | none | 33 nets (worst ratio 339.26 against 200) after one antenna round | @E1_ANTENNA@ | 10 nets, ratios up to 665 |
-| DRC and LVS | clean | DRC: no marker from the kit's deck (5,910 s; density not checked); LVS clean (13 of 14 items, the 14th the stale pending row) | DRC not run; LVS @E1_LVS@ | not run |
-| static IR drop | 3% per rail | 0.29% VDD, 0.21% VSS (fed at the TopMetal2 pins) | @E1_IR@ | passed (figures lost with its machine) |
-| power on the workload | reported | 66.8 mW (typical, the workload's activity) | @E1_POWER@ | reported (figure lost with its machine) |
-| scan shift through every chain | all 8 | 8 of 8, 10,287 registers (own check) | @E1_SCAN@ | 8 of 8, 10,315 registers |
+| slew, capacitance, fanout | Liberty's limits | slew and fanout met; 1 capacitance pin at slow (306.7 fF against 300, `fanout17739/X`) | the base's 1 capacitance pin (306.7 fF); the fanout 9 at `fanout7216/X` of run E3's ECO 1 is repaired | 67 slew pins, 9 / 6 / 6 capacitance pins, 10 fanout pins: the patch's gates, unrepaired |
+| antennas | none | 33 nets (worst ratio 339.26 against 200) after one antenna round | 34 nets: the base's 33 and one of the patch (antenna repair was off in its repair round) | 10 nets, ratios up to 665 |
+| DRC and LVS | clean | DRC: no marker from the kit's deck (5,910 s; density not checked); LVS clean (13 of 14 items, the 14th the stale pending row) | DRC not run; LVS clean (13 of 13) | not run |
+| static IR drop | 3% per rail | 0.29% VDD, 0.21% VSS (fed at the TopMetal2 pins) | 0.29% VDD, 0.21% VSS | passed (figures lost with its machine) |
+| power on the workload | reported | 66.8 mW (typical, the workload's activity) | 66.8 mW | reported (figure lost with its machine) |
+| scan shift through every chain | all 8 | 8 of 8, 10,287 registers (own check) | 8 of 8, 10,287 registers | 8 of 8, 10,315 registers |
 | four-state reset check | all control outputs known | RTL and synthesized netlist (own check) | not run | not run |
 
 ## Open items
@@ -92,15 +95,19 @@ check but `drc` and `mutants`. The ECO 2 column is still that of run E3
   centre: `runs/route_i.rst`). The clock-pin slew, which the same cause
   made, is now met by the repair stage's split.
 - ECO 1 on run I: see its column; its repair round sized its gates and
-  added 2 buffers. Its DRC and mutant runs were not part of its sign-off
-  run.
-- ECO 2 has not run on run I (its column is run E3's, without repair);
-  `make eco2` now carries a repair round confined to the patch, untried on
-  ECO 2. ECO 2's 283 cells leave 17 for that round's buffers.
-- Views: run I's were written by `make views` (`runs/route_i.rst`,
-  Liberty at slow, typical and fast, LEF, GDS, netlist, SPEF, SDC); the
-  ECO revisions' (`make eco1-views`, `eco2-views`) have not been written on
-  run I.
+  added 2 buffers (7 cells added or moved in all). It fails only where the
+  base fails, with 18 more func setup endpoints and one more antenna net.
+  Its DRC and mutant checks were not part of its sign-off run.
+- ECO 2 has not finished on run I (its column is run E3's, without
+  repair). `make eco2` started on ECO 1's database in this session: its
+  patch has 266 cells (28 registers), removes 74 and passed its pre-route
+  check, and its script's route left 5,799, 2,167 and 1,909 violations
+  after its first three passes when this was written (`runs/eco.rst`). Its
+  repair round, confined to the patch, has not run on ECO 2; 266 cells
+  leave 34 for that round's buffers.
+- Views: run I's and ECO 1's were written by `make views` and `make
+  eco1-views` (`runs/route_i.rst`; Liberty at slow, typical and fast, LEF,
+  GDS, netlist, SPEF, SDC); ECO 2's have not been written on run I.
 - The strict antenna deck for the SRAM pins (`make antenna-strict`) was
   run on run E2's GDS only (186 markers, all Ant.b).
 - `make signoff` from a clean checkout has not run as one command: its
