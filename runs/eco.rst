@@ -335,7 +335,7 @@ step.
 On run I's repaired database
 ----------------------------
 
-``make eco1`` (commit fb81052, ``ECO_CORES=8 IPRX_DETAILED_ROUTE_ITERATIONS=8
+``make eco1`` (started at commit f215af8, ``ECO_CORES=8 IPRX_DETAILED_ROUTE_ITERATIONS=8
 MAX_REPAIR_ANTENNAS_ITER_DRT=0``) ran on run I after its first repair round
 (``route_i.rst``). The patch was the same as on runs D and E3 (4 cells added,
 1 removed; pre-route check passed on 2,048 patterns), and the script's route

@@ -32,7 +32,7 @@ new clock-pin slew split). The second round, which the flow's
 `IPRX_REPAIR_ROUNDS = 2` asks for, was stopped unrun to leave time for the
 sign-off run and ECO 1 in this session, so the database judged is the one
 after round 1. Sign-off ran on it in full (`signoff run signoff/iprx.toml
--j 6 --out build/signoff/iprx`, checks of commit 5b41e46, pending rows as at that commit):
+-j 6 --out build/signoff/iprx`, configuration and pending rows of commit f215af8):
 `SIGNOFF FAIL iprx (not signed off): 24 passed; failed: lvs, slack,
 clocks; open: antenna, electrical, record`. `lvs` and `clocks` failed only
 on their pending rows, since LVS is clean and the clock-pin slew is met;
@@ -40,9 +40,9 @@ those rows are removed. `slack` fails on setup in both modes and on hold;
 the hold misses now have a pending row. DRC passed (the kit's deck, no
 marker; its density rules are not part of the check as configured).
 
-The ECO 1 column is `make eco1` (commit 5b41e46, with the repair round run
-again by its recipe line after the fix of that commit) on run I's
-database, judged by `signoff run signoff/iprx_eco1.toml --only` with every
+The ECO 1 column is `make eco1` (started at commit f215af8; its repair
+round run again by its recipe line after the fix of commit 5b41e46) on run
+I's database, judged by `signoff run signoff/iprx_eco1.toml --only` with every
 check but `drc` and `mutants`: `SIGNOFF FAIL iprx_eco1 (not signed off):
 24 passed; failed: antenna, slack, electrical, record`. `record` has no
 row for ECO 1 in `runs/signoff.csv` yet; the others are the base's misses.
@@ -101,8 +101,9 @@ Its views were written by `make eco1-views`. The ECO 2 column is still that of r
 - ECO 2 has not finished on run I (its column is run E3's, without
   repair). `make eco2` started on ECO 1's database in this session: its
   patch has 266 cells (28 registers), removes 74 and passed its pre-route
-  check, and its script's route left 5,799, 2,167 and 1,909 violations
-  after its first three passes when this was written (`runs/eco.rst`). Its
+  check, and its script's route left 5,799, 2,167, 1,909 and 135 violations
+  after its four passes (`runs/eco.rst`); its report, repair round and count
+  had not run at this commit. Its
   repair round, confined to the patch, has not run on ECO 2; 266 cells
   leave 34 for that round's buffers.
 - Views: run I's and ECO 1's were written by `make views` and `make
