@@ -384,7 +384,7 @@ configuration has no pending rows of its own, so they fail rather than
 stay open there. Eighteen more func endpoints miss than on the base; they
 were not analysed.
 
-``make eco2`` was started on ECO 1's database in the same session
+``make eco2`` was started on ECO 1's database right after ECO 1
 (``ECO_CORES=4``): its patch now has 266 cells (28 registers) and removes
 74, and its pre-route check passed on 2,048 patterns. The script's route left 5,799, 2,167, 1,909 and 135
 violations after its four passes; its report, repair round and count had

@@ -30,7 +30,7 @@ rebuilt from an empty build folder, synthesis to routing as in commit
 ee84439, then one round of the repair stage of commit 0029a21 (with its
 new clock-pin slew split). The second round, which the flow's
 `IPRX_REPAIR_ROUNDS = 2` asks for, was stopped unrun to leave time for the
-sign-off run and ECO 1 in this session, so the database judged is the one
+sign-off run and ECO 1 on this machine, so the database judged is the one
 after round 1. Sign-off ran on it in full (`signoff run signoff/iprx.toml
 -j 6 --out build/signoff/iprx`, configuration and pending rows of commit f215af8):
 `SIGNOFF FAIL iprx (not signed off): 24 passed; failed: lvs, slack,
@@ -99,7 +99,7 @@ Its views were written by `make eco1-views`. The ECO 2 column is still that of r
   base fails, with 18 more func setup endpoints and one more antenna net.
   Its DRC and mutant checks were not part of its sign-off run.
 - ECO 2 has not finished on run I (its column is run E3's, without
-  repair). `make eco2` started on ECO 1's database in this session: its
+  repair). `make eco2` started on ECO 1's database after ECO 1: its
   patch has 266 cells (28 registers), removes 74 and passed its pre-route
   check, and its script's route left 5,799, 2,167, 1,909 and 135 violations
   after its four passes (`runs/eco.rst`); its report, repair round and count
