@@ -123,7 +123,9 @@ the route and the final report and GDS in that folder. ECO 1 starts from
        (``IPRX_ECO_REPAIR_ROUNDS``, default 1); it swaps no pins and clones
        no gates, since either moves a pin of an open cell off a kept net
        (ODB-0372). The base's tree is kept: the stage's clock-pin slew split
-       does not run on an ECO
+       does not run on an ECO. Its diodes go in with every placed cell
+       locked, so that only the diodes are placed
+       (``flow/scripts/eco_repair_finish.tcl``)
    * - ``flow/scripts/eco_count.py``
      - counts cells added, removed and moved against the start database,
        after the repair, so that its buffers and diodes count too

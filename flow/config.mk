@@ -171,6 +171,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT ?= 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 1
 export IPRX_ANTENNA_MARGIN ?= 30
+# The detailed route after each antenna round stops after this many
+# iterations (eco_repair_finish.tcl).
+export IPRX_ANTENNA_ROUTE_ITERATIONS ?= $(IPRX_DETAILED_ROUTE_ITERATIONS)
 # Repair on the routed database's extracted parasitics (flow.mk, repair).
 export IPRX_ECO_SETUP_MARGIN ?= 0.05
 # An ECO's repair round also opens the data nets of at most this many

@@ -321,22 +321,5 @@ detailed_route -output_drc ${stem}_route_drc.rpt -droute_end_iter $::env(IPRX_DE
 # stalled in one router worker for over 90 minutes and the round was lost.
 write_db $::env(RESULTS_DIR)/6_eco_repair_${round}_routed.odb
 
-# ANTENNAS
-# Each round of diodes is routed again, up to the flow's repair limit.
-for {set antenna 0} {$antenna < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr antenna} {
-  if {[check_antennas] == 0} {
-    break
-  }
-  repair_antennas -ratio_margin $::env(IPRX_ANTENNA_MARGIN)
-  detailed_route -output_drc ${stem}_route_drc.rpt -droute_end_iter $::env(IPRX_DETAILED_ROUTE_ITERATIONS) \
-    -verbose 1
-}
-check_antennas -report_file ${stem}_antenna.rpt
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# ANTENNAS, FILL AND SUPPLIES
+source [file join [file dirname [info script]] eco_repair_finish.tcl]
