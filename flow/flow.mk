@@ -57,10 +57,12 @@ finish: route
 # the report of the one before extracted, and keeps its start database as
 # 6_final_round<N-1>.odb. A round runs again when the one before it is newer.
 IPRX_REPAIR_ROUNDS ?= 2
-# IPRX_REPAIR_RESUME = 1 runs a round from its routed checkpoint
-# (eco_repair_resume.tcl): its diodes, fill and supplies only.
+# Each round runs in two sessions: eco_repair.tcl repairs, routes and writes
+# a routed checkpoint; eco_repair_antennas.tcl then places the diodes,
+# routes them and fills. IPRX_REPAIR_RESUME = 1 runs only the second.
 IPRX_REPAIR_RESUME ?= 0
-REPAIR_SCRIPT = $(FLOW_DIR)/scripts/$(if $(filter 1,$(IPRX_REPAIR_RESUME)),eco_repair_resume.tcl,eco_repair.tcl)
+repair_first = $(if $(filter 1,$(IPRX_REPAIR_RESUME)),true,$(1) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_repair.tcl)
+repair_second = $(1) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_repair_antennas.tcl
 repair: finish
 	@for round in $$(seq 1 $(IPRX_REPAIR_ROUNDS)); do \
 	  stamp=$(FLOW_WORK)/eco_repair_$$round.done; \
@@ -68,8 +70,8 @@ repair: finish
 	  else previous=$(FLOW_WORK)/eco_repair_$$((round - 1)).done; fi; \
 	  if [ ! -f $$stamp ] || [ $$previous -nt $$stamp ]; then \
 	    cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_round$$((round - 1)).odb && \
-	    $(ORFS) run RUN_SCRIPT=$(REPAIR_SCRIPT) RUN_LOG_NAME_STEM=6_eco_repair_$$round$(if $(filter 1,$(IPRX_REPAIR_RESUME)),_resume) \
-	      IPRX_REPAIR_ROUND=$$round && \
+	    $(call repair_first,$(ORFS)) RUN_LOG_NAME_STEM=6_eco_repair_$$round IPRX_REPAIR_ROUND=$$round && \
+	    $(call repair_second,$(ORFS)) RUN_LOG_NAME_STEM=6_eco_repair_$${round}_antennas IPRX_REPAIR_ROUND=$$round && \
 	    $(ORFS) do-6_report do-gds && touch $$stamp || exit 1; \
 	  fi; \
 	  awk 'NF == 0 {blank++} blank < 2' $(FLOW_REPORTS)/6_eco_repair_$${round}_before.rpt; \
@@ -278,8 +280,10 @@ define eco_steps
 	$(ECO_ORFS) WORK_HOME=$(2) do-6_report do-gds
 	for round in $$(seq 1 $(IPRX_ECO_REPAIR_ROUNDS)); do \
 	  cp $(2)/$(ECO_RESULTS)/6_final.odb $(2)/$(ECO_RESULTS)/6_final_round$$((round - 1)).odb && \
-	  $(ECO_ORFS) WORK_HOME=$(2) run RUN_SCRIPT=$(REPAIR_SCRIPT) \
-	    RUN_LOG_NAME_STEM=6_eco_repair_$$round$(if $(filter 1,$(IPRX_REPAIR_RESUME)),_resume) IPRX_REPAIR_ROUND=$$round IPRX_REPAIR_KEEP=$(2)/eco/start.txt && \
+	  $(call repair_first,$(ECO_ORFS) WORK_HOME=$(2)) \
+	    RUN_LOG_NAME_STEM=6_eco_repair_$$round IPRX_REPAIR_ROUND=$$round IPRX_REPAIR_KEEP=$(2)/eco/start.txt && \
+	  $(call repair_second,$(ECO_ORFS) WORK_HOME=$(2)) \
+	    RUN_LOG_NAME_STEM=6_eco_repair_$${round}_antennas IPRX_REPAIR_ROUND=$$round IPRX_REPAIR_KEEP=$(2)/eco/start.txt && \
 	  $(ECO_ORFS) WORK_HOME=$(2) do-6_report do-gds || exit 1; \
 	  awk 'NF == 0 {blank++} blank < 2' $(2)/reports/ihp-sg13g2/iprx/base/6_eco_repair_$${round}_before.rpt; \
 	done

@@ -152,8 +152,43 @@ repair script now writes ``6_eco_repair_<n>_routed.odb`` after its first
 route, so that a stall in the route after the diodes no longer loses the
 round. Why that worker stalls has not been found.
 
-Sign-off on run I
------------------
+Repair round 2 again, its diodes in a session of their own
+-----------------------------------------------------------
+
+The same round ran again (``make repair FLOW_CORES=10``, repair script of
+commit 3915e04, which only adds the routed checkpoint and locks every cell
+while the diodes go in). Up to the checkpoint it repeated the stopped round
+exactly at the same thread count: the same repair, and the same route,
+8,553 to 0 violations in ten iterations, 103 minutes, of which the fifth
+(guide tiles, 70 to 69) and sixth iterations spent over 30 minutes each on
+one thread. The diodes then went in as before (98 on 47 nets; the legalizer
+moved only diodes, locked or not), and the route after them began with the
+same 5,918 violations as the stalled one, so it was stopped at its second
+iteration.
+
+On ECO 1's routed checkpoint (``build/eco1_rerun_stalled``), a new session
+that read the checkpoint, placed its 67 diodes and routed at 4 threads
+began with 989 violations (3,683 in the stalled session, which had routed
+before), went 989, 70, 57, 14, 14, 0 and left 2 antenna nets of 33
+(36 minutes with pin access). Run I's round 2 was therefore finished the
+same way, ``make repair FLOW_CORES=10 IPRX_REPAIR_RESUME=1``, which runs
+``flow/scripts/eco_repair_antennas.tcl`` on ``6_eco_repair_2_routed.odb``:
+
+.. code-block:: text
+
+   eco repair: round 2 antenna session on .../6_eco_repair_2_routed.odb
+   antennas: 47 nets, 98 diodes placed with 71695 cells locked, 0 cells moved
+   detailed route after the diodes: 1,516  122  72  0 (7.4 minutes at 10 threads)
+   check_antennas: 5 nets, 5 pins left
+   15 minutes for the session, then the final report and GDS
+
+Why a route in the session of an earlier route begins with several times
+the violations is not known; the repair stage now always runs the diodes
+in a second session on the checkpoint (commit of this record), for the base
+and the ECOs alike.
+
+Sign-off on run I (after round 1)
+---------------------------------
 
 ``signoff run signoff/iprx.toml -j 6 --out build/signoff/iprx`` on
 ``build/flow`` (run I's own folder, the flow's own GDS and database):

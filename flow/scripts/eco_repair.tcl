@@ -317,9 +317,9 @@ iprx_timing_report ${stem}_after.rpt "after repair round $round, before routing"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc ${stem}_route_drc.rpt -droute_end_iter $::env(IPRX_DETAILED_ROUTE_ITERATIONS) \
   -verbose 1
-# A checkpoint before the diodes: on run I the route after round 2's diodes
-# stalled in one router worker for over 90 minutes and the round was lost.
+# The routed checkpoint, before the diodes.
 write_db $::env(RESULTS_DIR)/6_eco_repair_${round}_routed.odb
 
-# ANTENNAS, FILL AND SUPPLIES
-source [file join [file dirname [info script]] eco_repair_finish.tcl]
+# The diodes, fill and supplies follow in a new session on this checkpoint
+# (eco_repair_antennas.tcl): in this session the route after the diodes
+# stalled (eco_repair_finish.tcl).

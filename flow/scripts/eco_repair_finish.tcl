@@ -1,16 +1,19 @@
-# The end of a repair round (eco_repair.tcl): diodes with their routes,
-# fill and supplies, on the routed database. eco_repair_resume.tcl runs it
-# alone on the round's routed checkpoint. It expects the design loaded and
-# the variables round and stem set.
+# The end of a repair round: diodes with their routes, fill and supplies,
+# on the round's routed checkpoint, sourced by eco_repair_antennas.tcl. It
+# expects the design loaded and the variables round and stem set.
 # An antenna round's detailed route stops after IPRX_ANTENNA_ROUTE_ITERATIONS
 # iterations.
 # ANTENNAS
 # Each round of diodes is routed again, up to the flow's repair limit.
 # Every placed cell is locked while the diodes go in, so that the legalizer
-# puts each diode on a free site and moves no routed cell. Unlocked, it
-# moved the diodes' neighbours off their wires: on ECO 1's routed checkpoint
-# (run I) the route after 67 diodes then began with 3,683 violations and
-# stalled in one worker in its fifth iteration; locked, it began with 989.
+# places the diodes and nothing else. (On run I it had moved only diodes
+# without the lock too: the lock did not change the stalled routes below.)
+# On run I the route after the diodes stalled for over 90 minutes in one
+# worker of its fifth iteration when it ran in the same session as the
+# round's first route (round 2: 5,918 violations after its first pass;
+# ECO 1: 3,683, at 8 threads). Run in a new session from the routed
+# checkpoint (ECO 1 at 4 threads), it began with 989 and ended with none;
+# round 2 at 10 threads began with 1,516 and ended with none after four.
 proc iprx_place_diodes {margin} {
   set block [ord::get_db_block]
   set locked {}
