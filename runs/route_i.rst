@@ -187,6 +187,39 @@ the violations is not known; the repair stage now always runs the diodes
 in a second session on the checkpoint (commit of this record), for the base
 and the ECOs alike.
 
+Sign-off on run I after round 2
+-------------------------------
+
+``signoff run signoff/iprx.toml -j 8 --out build/signoff/iprx`` (pending
+rows of commit f215af8):
+
+.. code-block:: text
+
+   SIGNOFF FAIL iprx (not signed off): 26 passed; failed: slack; open: antenna, electrical, record
+   fail setup/func/slow: -0.94036 ns, head_valid of u_store.g_path[1].u_fifo to u_store.g_bank[2].u_bank.pin_row[0]; 303 of 23465 endpoints, 67.26 ns
+   fail setup/shift/slow: -0.24319 ns, core_rst_n to u_registers.g_counter[13].u_gate.u_cell_split4/GATE; 5 endpoints, 1.201 ns
+   fail pending/hold/*: nothing fails under the pending row (row removed)
+   open antenna: 5 nets (worst net3778, ratio 412.17 on Metal2)
+   open capacitance: fanout18102/X 309.9 fF at slow (at most 300)
+   PASS drc 3 of 3 (5,210 s), lvs 13 of 13, gatesim 24 of 24, routing 6 of 6, power 66.815 mW, ir 2 of 2
+
+Own checks: ``make -o repair final-check`` passes (utilization 50.4%,
+aspect 1.533, 8 chains hold all 10,287 scan registers);
+``make scan-shift`` passes 8 of 8; ``make -o repair clock-check-final``
+fails on skew only, 1.306 ns (3.439 to 4.745 ns).
+
+ECO 1 on this base (``make eco1 ECO_CORES=6``): 17 cells of 300 (12 added,
+1 removed, 5 resized); its repair round's second session placed 6 diodes
+and routed 81, 5, 2, 0; 3 antenna nets left. Its sign-off (every check but
+mutants): ``SIGNOFF FAIL iprx_eco1 (not signed off): 24 passed; failed:
+frozen, antenna, slack, electrical, record`` (frozen: fanout11001 and
+fanout3449 of the base resized and moved; setup func -0.939 ns, 322
+endpoints). Scan shift on its final database passes 8 of 8.
+
+ECO 2 on it (``make eco2 ECO_CORES=4``) stopped in its repair round's
+antenna session with a segmentation fault inside the diode repair, after
+finding 14 antenna nets; not analysed.
+
 Sign-off on run I (after round 1)
 ---------------------------------
 

@@ -27,27 +27,25 @@ f24c7fb) and so is the outline: core 3,384.96 x 2,207.52 um, die 3,405.12 x
 
 The base column comes from run I (`runs/route_i.rst`): the whole flow
 rebuilt from an empty build folder, synthesis to routing as in commit
-ee84439, then one round of the repair stage of commit 0029a21 (with its
-new clock-pin slew split). The second round, which the flow's
-`IPRX_REPAIR_ROUNDS = 2` asks for, ran later but stalled in its last
-detailed route and was stopped before it wrote its database
-(`runs/route_i.rst`), so the database judged is the one after round 1. Sign-off ran on it in full (`signoff run signoff/iprx.toml
--j 6 --out build/signoff/iprx`, configuration and pending rows of commit f215af8):
-`SIGNOFF FAIL iprx (not signed off): 24 passed; failed: lvs, slack,
-clocks; open: antenna, electrical, record`. `lvs` and `clocks` failed only
-on their pending rows, since LVS is clean and the clock-pin slew is met;
-those rows are removed. `slack` fails on setup in both modes and on hold;
-the hold misses now have a pending row. DRC passed (the kit's deck, no
-marker; its density rules are not part of the check as configured).
+ee84439, then the two rounds of the repair stage that `make repair` runs:
+round 1 with the script of commit 0029a21, round 2 with that of commit
+3915e04, its diodes placed and routed in a session of their own on its
+routed checkpoint (`make repair IPRX_REPAIR_RESUME=1`, which commit 1953624
+makes the stage's normal second session). Sign-off ran on it in full
+(`signoff run signoff/iprx.toml -j 8 --out build/signoff/iprx`, pending rows
+of commit f215af8): `SIGNOFF FAIL iprx (not signed off): 26 passed; failed:
+slack; open: antenna, electrical, record`. `slack` fails on setup in both
+modes, and on the hold pending row, which nothing fails under any more:
+hold is met at every corner, and the row is removed in this commit. DRC
+passed (the kit's deck, no marker, 5,210 s; its density rules are not part
+of the check as configured), LVS is clean, gate simulation passes 24 of 24.
 
-The ECO 1 column is `make eco1` (started at commit f215af8; its repair
-round run again by its recipe line after the fix of commit 5b41e46) on run
-I's database, judged by `signoff run signoff/iprx_eco1.toml --only` with every
-check but `drc` and `mutants`: `SIGNOFF FAIL iprx_eco1 (not signed off):
-24 passed; failed: antenna, slack, electrical, record`. `record` has no
-row for ECO 1 in `runs/signoff.csv` yet; the others are the base's misses.
-Its views were written by `make eco1-views`. The ECO 2 column is `make eco2`
-on ECO 1's database (started at commit f215af8; its repair round, report and
+The ECO 1 column is `make eco1 ECO_CORES=6` on the base above (commit
+1953624), judged by `signoff run signoff/iprx_eco1.toml --only` with every
+check but `mutants` (`SIGNOFF FAIL iprx_eco1 (not signed off): 24 passed; failed: frozen, antenna, slack, electrical, record`. `slack`, `electrical` and two of its three antenna nets are the base's misses; `frozen` fails on two of the base's repair buffers (`fanout11001`, `fanout3449`) that its repair round resized and moved, which its configuration does not except (ECO 2's does); `record` has no ECO 1 row. DRC passed (5,338 s)).
+Its views have not been written on this base. The ECO 2 column is
+from run I before its second repair round: `make eco2` on the ECO 1 of that
+base (started at commit f215af8; its repair round, report and
 count run by a copy of its recipe lines with the repair script of commit
 c6e2850, `runs/eco.rst`), judged by `signoff run signoff/iprx_eco2.toml
 --only` with every check but `mutants`: `SIGNOFF FAIL iprx_eco2 (not signed
@@ -56,68 +54,59 @@ four of the flow's repair buffers that the ECO's repair round resized and
 moved; with their names excepted it passes (`--only frozen`, configuration
 of this commit). Its views were written by `make eco2-views`.
 
-| target | limit | base (run I) | ECO 1 (on run I) | ECO 2 (on run I) |
+| target | limit | base (run I, two repair rounds) | ECO 1 (on that base) | ECO 2 (on run I after one round) |
 |---|---|---|---|---|
 | rebuild of one lost packet by one context | at most 2,400 cycles | 2,038 (bench `test=workload`) | 2,038 (`make eco1-bench`) | 2,038 (`make eco2-bench`) |
 | input stall cycles, playout underruns | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 | bench runs on RTL | all pass | 17 of 17 items (sign-off `bench`) | 17 of 17 items (sign-off `bench` with the ECO's design) | 17 of 17 items (sign-off `bench` with the ECO's design) |
 | bench on both netlists | all pass | gatesim 24 of 24 | gatesim 24 of 24 | gatesim 24 of 24 |
-| mutants caught (all / control) | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%); survivors 6 and 16 (all) and 111 (control); 16 and 111 proved by `make proofs` | 28 of 30 / 19 of 20, the base's survivors (`make eco1-mutants` at commit a4f0f53, sign-off `mutants` passes) | 28 of 30 / 19 of 20, the base's survivors (`make eco2-mutants` at commit a4f0f53, sign-off `mutants` passes) |
+| mutants caught (all / control) | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%); survivors 6 and 16 (all) and 111 (control); 16 and 111 proved by `make proofs` (sign-off `mutants` passes) | 28 of 30 / 19 of 20, the base's survivors (`make eco1-mutants` at commit a4f0f53; the ECO's RTL has not changed since) | 28 of 30 / 19 of 20, the base's survivors (`make eco2-mutants` at commit a4f0f53, sign-off `mutants` passes) |
 | line and branch coverage | 90% | passed, 3 of 3 items | passed, 3 of 3 items | passed, 3 of 3 items |
 | equivalence to the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 |
-| cells added or moved by the ECO | at most 300 | - | 6 added (4 of the patch, 2 repair buffers), 1 removed, 1 resized (own count, 7 of 300); `frozen` 7 of 7 | **323 of 300**: 314 added (266 of the patch with 28 flops; 48 repair buffers: 29 fanout, 12 long-wire, 7 setup), 74 removed, 9 resized (own count); `frozen` 7 of 7 with the repair buffers' names excepted |
+| cells added or moved by the ECO | at most 300 | - | 17 of 300: 12 added (the patch's 4, 6 diodes, 2 repair buffers), 1 removed, 5 resized (own count); `frozen` 6 of 7 (2 base repair buffers resized and moved) | **323 of 300**: 314 added (266 of the patch with 28 flops; 48 repair buffers: 29 fanout, 12 long-wire, 7 setup), 74 removed, 9 resized (own count); `frozen` 7 of 7 with the repair buffers' names excepted |
 | clock-domain crossings | listed schemes | 7 of 7 | 7 of 7 | 7 of 7 |
-| utilization, aspect | 48% at RTL freeze, 1.35 to 1.65 | 50.3% final, aspect 1.533 (own check) | not measured | not measured |
+| utilization, aspect | 48% at RTL freeze, 1.35 to 1.65 | 50.4% final, aspect 1.533 (own check, `make final-check`) | not measured | not measured |
 | global-route overflow | 0 | 0 | - | - |
-| routing | no violation, open or short | no marker and no short (sign-off `routing` 6 of 6); router 0 after each detailed route | no marker and no short (`routing` 6 of 6); router 0 after the script's route and after its repair round's | no marker and no short (`routing` 6 of 6); the script's route left 135 violations after four passes, its repair round's route 0 after eight |
-| setup, slow corner | WNS 0 | func -1.865 ns (375 endpoints, 100.2 ns), shift -0.126 ns (32): one repair round of two | func -1.868 ns (393 endpoints, 103.4 ns), shift -0.126 ns (32); the worst path is the base's, and 18 more func endpoints miss than on the base (375), not analysed | func -1.869 ns (405 endpoints, 106.2 ns), the base's worst path; shift -0.226 ns (10, ring node address to `u_registers.reg_rdata[11]` through the patch's read mux) |
-| hold, every corner | WNS 0 | -0.117 / -0.008 / -0.011 ns at slow / typical / fast (3 / 2 / 2 endpoints, scan inputs behind the clock-pin slew split) | the base's 3 / 2 / 2 endpoints (-0.117 / -0.005 / -0.011 ns) | the base's 3 / 1 / 2 endpoints (-0.115 / -0.001 / -0.009 ns) |
-| clock-pin slew at typical | 150 ps | met (sign-off `clocks`; was 313 ps on 25 pins before repair) | met (`clocks` 22 of 22) | met (`clocks` 22 of 22) |
-| register skew, core_clk at slow | 0.5 ns (own bound) | 1.315 ns (3.436 to 4.751 ns, own check on the SPEF) | - | - |
-| slew, capacitance, fanout | Liberty's limits | slew and fanout met; 1 capacitance pin at slow (306.7 fF against 300, `fanout17739/X`) | the base's 1 capacitance pin (306.7 fF); the fanout 9 at `fanout7216/X` of run E3's ECO 1 is repaired | met (`electrical` 19 of 19; its repair round opened the base's capacitance pin's net) |
-| antennas | none | 33 nets (worst ratio 339.26 against 200) after one antenna round | 34 nets: the base's 33 and one of the patch (antenna repair was off in its repair round) | 40 nets: the base's 33 and 7 of the patch (antenna repair was off in its repair round) |
-| DRC and LVS | clean | DRC: no marker from the kit's deck (5,910 s; density not checked); LVS clean (13 of 14 items, the 14th the stale pending row) | DRC not run; LVS clean (13 of 13) | DRC: no marker (6,231 s; density not checked); LVS clean (13 of 13) |
-| static IR drop | 3% per rail | 0.29% VDD, 0.21% VSS (fed at the TopMetal2 pins) | 0.29% VDD, 0.21% VSS | passed (`ir` 2 of 2) |
+| routing | no violation, open or short | no marker and no short (sign-off `routing` 6 of 6); router 0 after each detailed route | no marker and no short (`routing` 6 of 6); router 0 after the script's route and after both sessions of its repair round | no marker and no short (`routing` 6 of 6); the script's route left 135 violations after four passes, its repair round's route 0 after eight |
+| setup, slow corner | WNS 0 | func -0.940 ns (303 endpoints, 67.3 ns; worst from the store's path FIFO head to bank 2's pin register), shift -0.243 ns (5, the core reset's fanout tree to a clock gate enable) | func -0.939 ns (322 endpoints, 85.1 ns; the base's worst path), shift -0.240 ns (5, the base's) | func -1.869 ns (405 endpoints, 106.2 ns), the base's worst path; shift -0.226 ns (10, ring node address to `u_registers.reg_rdata[11]` through the patch's read mux) |
+| hold, every corner | WNS 0 | met at every corner (worst +0.050 ns) | met at every corner (worst +0.050 ns) | the base's 3 / 1 / 2 endpoints (-0.115 / -0.001 / -0.009 ns) |
+| clock-pin slew at typical | 150 ps | met (sign-off `clocks` 22 of 22) | met (`clocks` 22 of 22) | met (`clocks` 22 of 22) |
+| register skew, core_clk at slow | 0.5 ns (own bound) | 1.306 ns (3.439 to 4.745 ns, own check on the SPEF, `make clock-check-final`) | - | - |
+| slew, capacitance, fanout | Liberty's limits | slew and fanout met; 1 capacitance pin at slow (309.9 fF against 300, `fanout18102/X`) | the base's capacitance pin (309.9 fF) | met (`electrical` 19 of 19; its repair round opened the base's capacitance pin's net) |
+| antennas | none | 5 nets (worst ratio 412.17 against 200, Metal2 at a bank's data pin register) after round 2's antenna round; 33 after round 1 | 3 nets: two of the base's 5 and one more (`path_data[127]`, ratio 304.95) | 40 nets: the base's 33 and 7 of the patch (antenna repair was off in its repair round) |
+| DRC and LVS | clean | DRC: no marker from the kit's deck (5,210 s; density not checked); LVS clean (13 of 13) | DRC: no marker (5,338 s; density not checked); LVS clean (13 of 13) | DRC: no marker (6,231 s; density not checked); LVS clean (13 of 13) |
+| static IR drop | 3% per rail | 0.29% VDD, 0.21% VSS (fed at the TopMetal2 pins) | passed (`ir` 2 of 2) | passed (`ir` 2 of 2) |
 | power on the workload | reported | 66.8 mW (typical, the workload's activity) | 66.8 mW | 66.9 mW |
-| scan shift through every chain | all 8 | 8 of 8, 10,287 registers (own check) | 8 of 8, 10,287 registers | 8 of 8, 10,315 registers (run I) |
-| four-state reset check | all control outputs known | RTL and synthesized netlist (own check) | not run | final netlist passes (own check) |
+| scan shift through every chain | all 8 | 8 of 8, 10,287 registers (own check) | 8 of 8 (own check on its final database) | 8 of 8, 10,315 registers (run I) |
+| four-state reset check | all control outputs known | RTL and synthesized netlist (own check; the synthesized netlist is the one of the earlier run, unchanged by the repair rounds) | not run | final netlist passes (own check) |
 
 ## Open items
 
-- Setup and hold. After one repair round run I misses func setup by
-  1.865 ns (375 endpoints; worst from the store's path FIFO head in the west
-  strip to bank 5's pin register) and shift setup by 0.126 ns (the core
-  reset's fanout tree); hold misses 0.117 ns at slow at the scan inputs of
-  three registers whose clock pins the new clock-pin slew split moved.
-  Round 2 ran (`runs/route_i.rst`): before its route it took func setup to
-  -0.547 ns (123 endpoints), met shift setup and hold and buffered the
-  capacitance pins, but its route after the diodes stalled in one router
-  worker for over 90 minutes and the round was stopped; its database was
-  never written. The repair stage now saves the database after its first
-  route. The stall's cause is not found.
-- Capacitance and antennas: one pin at 306.7 fF against 300, and 33
-  antenna nets after round 1's antenna round (2 after E3's second round).
-- Clock tree skew: 1.315 ns at slow against our bound of 0.5 ns. The tree
+- Setup after two repair rounds: func -0.940 ns (303 endpoints; worst
+  from the store's path FIFO head in the west strip to a bank's pin
+  register), shift -0.243 ns (5, the core reset's fanout tree to clock gate
+  enables). Round 2 took func from -1.865 ns to -0.940 ns; its estimate
+  before routing was -0.547 ns (123 endpoints), so the route costs about
+  0.4 ns. A third round has not run.
+- Capacitance and antennas: one pin at 309.9 fF against 300; 5 antenna nets
+  after round 2 (33 after round 1). Each round places diodes once.
+- The route after the diodes, which had stalled in one router worker for
+  over 90 minutes, ran clean in 7.4 minutes once it ran in a new session on
+  the round's routed checkpoint (`runs/route_i.rst`); why the same route in
+  the session of an earlier route begins with several times the violations
+  is not known.
+- Clock tree skew: 1.306 ns at slow against our bound of 0.5 ns. The tree
   builder, in its obstruction-aware mode, moves branch points that fall on
   the banks into the strips, so 236 clock buffers lie over 200 um from
-  their loads (up to 1.45 mm). Four attempts did not close it (no trees
-  below the gate copies, macro sinks clustered like registers, hard
-  blockages over the bank stacks, buffers moved back to their loads'
-  centre: `runs/route_i.rst`). The clock-pin slew, which the same cause
-  made, is now met by the repair stage's split.
-- ECO 1 on run I: see its column; its repair round sized its gates and
-  added 2 buffers (7 cells added or moved in all). It fails only where the
-  base fails, with one more antenna net and 18 more func setup endpoints:
-  16 of them are `u_merge.complete[*]` from `u_merge.record_path` (+0.04 ns
-  on the base, -0.25 ns on ECO 1), which the patch's `header_ok` term
-  lengthens on the merge loop. The repair round now also opens the failing
-  paths through the patch: run again with it, ECO 1 had 377 failing
-  endpoints before routing (the base 375), but its route after the diodes
-  stalled in the same way as run I's round 2 and was stopped
-  (`runs/eco.rst`); the stall is now the first thing to solve, since it
-  stops every repair round that places diodes on this base.
-  Its DRC was not part of its sign-off run; `make eco1-mutants` passes
-  (28 of 30, 19 of 20).
+  their loads (up to 1.45 mm). Four attempts did not close it
+  (`runs/route_i.rst`).
+- ECO 1 on the new base: 17 cells of 300. It fails `frozen` on two of the
+  base's repair buffers that its repair round resized and moved (ECO 1's
+  configuration excepts only `_*`), and one antenna net of its own; the
+  rest are the base's misses. Its views were not written.
+- ECO 2 on the new base did not finish: its repair round's antenna session
+  stopped with a segmentation fault in the diode repair (14 antenna nets
+  found, `build/eco2`), not analysed. The ECO 2 column is the earlier base's.
 - ECO 2 on run I misses its cell limit: 323 added and moved against 300.
   The patch is 266 cells (28 registers), and its nets needed 48 repair
   buffers (29 for the Liberty fanout limit of 8, 12 for long wires between
