@@ -90,8 +90,8 @@ reason = "held stable while the acknowledge is high; the ring node samples it on
 [frozen]
 start = "$base/results/ihp-sg13g2/iprx/base/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["_*"]
-reason = "synthesized gates carry names that begin with an underscore; the ECO may replace, add and move them, within the 300 cells that the eco_cells goal bounds"
+except = ["_*", "fanout*"]
+reason = "synthesized gates carry names that begin with an underscore, and the flow's fanout repair buffers the name fanout (two of them, fanout11001 and fanout3449, were resized and moved by ECO 1's repair round on the base after two repair rounds); the ECO may replace, add and move them (its repair round resizes and legalizes those on the patch's paths), within the 300 cells that the eco_cells goal bounds"
 
 [[goal]]
 figure = "eco_cells"
