@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] timing_report.tcl]
 source [file join [file dirname [info script]] eco_open_paths.tcl]
+source [file join [file dirname [info script]] wire_rc_calibrate.tcl]
 load_design 6_final.odb 6_final.sdc
 set_thread_count $::env(NUM_CORES)
 set round $::env(IPRX_REPAIR_ROUND)
@@ -38,6 +39,10 @@ foreach {corner scale} [list slow $::env(IPRX_CAP_SCALE_SLOW) fast $::env(IPRX_C
   puts "eco repair: $corner corner reads $scaled, [exec sed -n 12p $scaled]"
   read_spef -corner $corner $scaled
 }
+# The nets that repair changes are timed with placement estimates whose wire
+# RC is calibrated on this database (wire_rc_calibrate.tcl).
+iprx_wire_rc_calibrate [list slow $::env(IPRX_CAP_SCALE_SLOW) fast $::env(IPRX_CAP_SCALE_FAST)] \
+  [list $::env(RESULTS_DIR)/6_final_slow.spef $::env(RESULTS_DIR)/6_final_fast.spef]
 iprx_timing_report ${stem}_before.rpt "on the routed database, before repair round $round" {} extracted
 
 # NET SIGNATURES

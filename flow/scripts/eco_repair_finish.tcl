@@ -25,7 +25,50 @@ proc iprx_place_diodes {margin} {
       lappend locked $inst
     }
   }
+  # DIODE NAMES
+  # repair_antennas names its diodes ANTENNA_<n> from a counter that starts
+  # at the first free index and then counts on without looking; where an
+  # ECO removed a diode below the highest index, the counter reaches a name
+  # in use, the new instance is NULL, and the tool crashed in setDiodeLoc
+  # (signal 11, ECO 2 on run I after base round 2, whose patch removed 74
+  # cells). The existing diodes are held under another name during the call
+  # and get their names back after it; the new ones are then numbered on
+  # from the highest existing index.
+  set held {}
+  set top 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^ANTENNA_([0-9]+)$} $name -> index]} {
+      set top [expr {max($top, $index)}]
+      if {![$inst rename "iprx_held_$name"]} {
+        error "eco repair: could not hold diode $name"
+      }
+      lappend held [list $inst $name]
+    }
+  }
   repair_antennas -ratio_margin $margin
+  set fresh {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> index]} {
+      lappend fresh [list $index $inst]
+    }
+  }
+  foreach entry [lsort -integer -index 0 $fresh] {
+    [lindex $entry 1] rename "iprx_fresh_[lindex $entry 0]"
+  }
+  foreach entry $held {
+    lassign $entry inst name
+    if {![$inst rename $name]} {
+      error "eco repair: could not restore diode $name"
+    }
+  }
+  foreach entry [lsort -integer -index 0 $fresh] {
+    incr top
+    if {![[lindex $entry 1] rename "ANTENNA_$top"]} {
+      error "eco repair: could not name new diode ANTENNA_$top"
+    }
+  }
+  puts "eco repair: [llength $held] diodes kept their names, [llength $fresh] new ones numbered up to ANTENNA_$top"
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
