@@ -176,6 +176,18 @@ export IPRX_ANTENNA_MARGIN ?= 30
 export IPRX_ANTENNA_ROUTE_ITERATIONS ?= $(IPRX_DETAILED_ROUTE_ITERATIONS)
 # Repair on the routed database's extracted parasitics (flow.mk, repair).
 export IPRX_ECO_SETUP_MARGIN ?= 0.05
+# Slew and capacitance margins of that repair, in percent (eco_repair.tcl).
+export IPRX_REPAIR_SLEW_MARGIN ?= $(SLEW_MARGIN)
+export IPRX_REPAIR_CAP_MARGIN ?= $(CAP_MARGIN)
+# Signal buffers whose setup slack is under IPRX_BUFFER_SIZING_SLACK ns get
+# the drive for their load, at most IPRX_BUFFER_SIZING_LOAD fF per drive
+# step, before that repair (buffer_sizing.tcl); a load of 0 turns it off.
+# An ECO's repair round does not size.
+export IPRX_BUFFER_SIZING_LOAD ?= 40
+export IPRX_BUFFER_SIZING_SLACK ?= 0.1
+# 1 stops a repair round after its report before routing, writing nothing
+# (a study of the repair on a copy of a routed database).
+export IPRX_REPAIR_STUDY ?= 0
 # An ECO's repair round also opens the data nets of at most this many
 # failing setup paths through its patch (eco_open_paths.tcl).
 export IPRX_ECO_PATH_LIMIT ?= 100

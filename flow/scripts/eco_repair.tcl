@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] timing_report.tcl]
 source [file join [file dirname [info script]] eco_open_paths.tcl]
 source [file join [file dirname [info script]] wire_rc_calibrate.tcl]
+source [file join [file dirname [info script]] buffer_sizing.tcl]
 load_design 6_final.odb 6_final.sdc
 set_thread_count $::env(NUM_CORES)
 set round $::env(IPRX_REPAIR_ROUND)
@@ -276,7 +277,18 @@ if {[info exists ::env(IPRX_REPAIR_KEEP)] && $::env(IPRX_REPAIR_KEEP) ne ""} {
     [dict size $eco_nets] nets on the ECO's cells and $open_cells cells on them open to repair"
 }
 
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# BUFFER SIZING (buffer_sizing.tcl), on the base only. The resized cells'
+# nets are read again from the extracted parasitics, whose nets and pins
+# they keep.
+if {[llength $keep_nets] == 0 && $::env(IPRX_BUFFER_SIZING_LOAD) > 0} {
+  if {[iprx_size_buffers slow $::env(IPRX_BUFFER_SIZING_LOAD) $::env(IPRX_BUFFER_SIZING_SLACK)] > 0} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
+    }
+  }
+}
+repair_design -slew_margin $::env(IPRX_REPAIR_SLEW_MARGIN) -cap_margin $::env(IPRX_REPAIR_CAP_MARGIN)
 # Pin swapping moves a cell's inputs between its nets, and on an ECO
 # database it tried to move a pin of a kept net (ODB-0372, ECO 2 on run I),
 # so an ECO's round swaps no pins; nor does it clone gates, whose copies
@@ -289,7 +301,7 @@ repair_timing -setup -setup_margin $::env(IPRX_ECO_SETUP_MARGIN) -repair_tns 100
   -skip_buffer_removal {*}$setup_options
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 set kept [iprx_legalize $placed "after repair"]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(IPRX_REPAIR_SLEW_MARGIN) -cap_margin $::env(IPRX_REPAIR_CAP_MARGIN)
 iprx_legalize $placed "after the second slew and capacitance repair"
 foreach inst $keep_insts {
   $inst setDoNotTouch 0
@@ -317,6 +329,11 @@ dict for {name pins} $after {
 puts "eco repair: round $round, $rerouted nets changed, $kept cells kept in place"
 iprx_timing_report ${stem}_after.rpt "after repair round $round, before routing" {} \
   "extracted, placement estimates on changed nets"
+
+if {$::env(IPRX_REPAIR_STUDY)} {
+  puts "eco repair: study, stopped before routing; nothing written"
+  exit
+}
 
 # DETAILED ROUTING
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
