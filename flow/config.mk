@@ -182,8 +182,10 @@ export IPRX_REPAIR_CAP_MARGIN ?= $(CAP_MARGIN)
 # Signal buffers whose setup slack is under IPRX_BUFFER_SIZING_SLACK ns get
 # the drive for their load, at most IPRX_BUFFER_SIZING_LOAD fF per drive
 # step, before that repair (buffer_sizing.tcl); a load of 0 turns it off.
-# An ECO's repair round does not size.
-export IPRX_BUFFER_SIZING_LOAD ?= 40
+# An ECO's repair round does not size. Off: on run I4 the round's view was
+# -0.205 ns but sign-off found -1.314 ns (runs/route_i.rst), against
+# -0.471 ns for the same round without it.
+export IPRX_BUFFER_SIZING_LOAD ?= 0
 export IPRX_BUFFER_SIZING_SLACK ?= 0.1
 # 1 stops a repair round after its report before routing, writing nothing
 # (a study of the repair on a copy of a routed database).

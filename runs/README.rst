@@ -273,6 +273,36 @@ placement repair, scan flops and buffers included.
      - 0
      - 0 (sign-off routing)
      - not measured
+   * - run I after round 2 (repair script of commit 3915e04, diodes in a second session)
+     - 19:36
+     - 140 / 210 / 106
+     - repair round 2 of 2; whole sign-off
+     - -0.940
+     - -67.3
+     - +0.050 (every corner)
+     - 0
+     - 0 (sign-off routing)
+     - not measured
+   * - run I after round 3 (commit aff4b97: changed nets on calibrated estimates)
+     - 19:36
+     - 140 / 210 / 106
+     - repair round 3; whole sign-off
+     - -0.471
+     - -14.2
+     - +0.022 (every corner)
+     - 0
+     - 0 (sign-off routing)
+     - not measured
+   * - run I4: round 3 again on run I after round 2, with buffer sizing (commit 9cf1adb)
+     - 19:36
+     - 140 / 210 / 106
+     - repair round 3; sign-off in part
+     - -1.314
+     - -21.4
+     - +0.026 (every corner)
+     - 0
+     - router 0 (sign-off routing not run)
+     - not measured
 
 In the row "first pass, 3310 um core", timing and area are taken after the
 clock tree and its repair, with propagated clocks and placement parasitics
@@ -300,8 +330,9 @@ sign-off's, as run E2's.
 The runs that decided something have their own record:
 
 - ``route_i.rst``: run I, where the slow clock pins come from, the clock
-  buffer study, the clock-pin slew split, and the whole sign-off after one
-  repair round.
+  buffer study, the clock-pin slew split, the whole sign-off after each of
+  three repair rounds, the calibrated estimates and buffer sizing (run I4),
+  and the ECOs on the base after two rounds.
 
 - ``place_repair.rst``: setup repair after detailed placement.
 - ``floorplan.rst``: column gaps, channel heights and soft blockages, judged

@@ -13,7 +13,7 @@ and scripts on the routed database (`doc/eco.rst`).
 
 ![iprx after routing](doc/layout_routed.png)
 
-Run I (`build/run_i`): nine 2048x64 banks in three tiers with 140 um
+Run I after repair round 3 (`build/run_i`): nine 2048x64 banks in three tiers with 140 um
 column gaps, channel A across the middle with its Metal5 wiring, the
 sequence map and descriptor macros in the west strip, the SDI FIFO and
 arrival log in the east strip (`make route-picture`). Run E's global route
@@ -27,103 +27,108 @@ f24c7fb) and so is the outline: core 3,384.96 x 2,207.52 um, die 3,405.12 x
 
 The base column comes from run I (`runs/route_i.rst`): the whole flow
 rebuilt from an empty build folder, synthesis to routing as in commit
-ee84439, then the two rounds of the repair stage that `make repair` runs:
-round 1 with the script of commit 0029a21, round 2 with that of commit
-3915e04, its diodes placed and routed in a session of their own on its
-routed checkpoint (`make repair IPRX_REPAIR_RESUME=1`, which commit 1953624
-makes the stage's normal second session). Sign-off ran on it in full
-(`signoff run signoff/iprx.toml -j 8 --out build/signoff/iprx`, pending rows
-of commit f215af8): `SIGNOFF FAIL iprx (not signed off): 26 passed; failed:
-slack; open: antenna, electrical, record`. `slack` fails on setup in both
-modes, and on the hold pending row, which nothing fails under any more:
-hold is met at every corner, and the row is removed in this commit. DRC
-passed (the kit's deck, no marker, 5,210 s; its density rules are not part
-of the check as configured), LVS is clean, gate simulation passes 24 of 24.
+ee84439, then three rounds of the repair stage: round 1 with the script of
+commit 0029a21, round 2 with that of commit 3915e04 (its diodes in a
+session of their own), round 3 with that of commit aff4b97, which times the
+nets it changes with placement estimates calibrated on the extraction.
+Sign-off ran on it in full (`signoff run signoff/iprx.toml -j 8 --out
+build/signoff/iprx`, pending rows of commit 2079b08): `SIGNOFF FAIL iprx (not signed off): 25 passed; failed: clocks, electrical; open: antenna, slack, record`. `electrical` failed only on the pending capacitance row, which nothing failed under (removed in this commit), and `clocks` on two clock pins 0.54 ps over (a pending row in this commit). DRC passed (the kit's deck, no marker, 6,485 s; its density rules are not part of the check as configured), LVS is clean, gate simulation passes 24 of 24, hold is met at every corner (worst +0.022 ns).
+Setup misses func -0.471 ns (111 endpoints; -0.940 after round 2) and shift
+-0.260 ns (8). The capacitance pin of round 2 is gone, and 3 antenna nets
+remain.
 
-The ECO 1 column is `make eco1 ECO_CORES=6` on the base above (commit
-1953624), judged by `signoff run signoff/iprx_eco1.toml --only` with every
-check but `mutants` (`SIGNOFF FAIL iprx_eco1 (not signed off): 24 passed; failed: frozen, antenna, slack, electrical, record`. `slack`, `electrical` and two of its three antenna nets are the base's misses; `frozen` fails on two of the base's repair buffers (`fanout11001`, `fanout3449`) that its repair round resized and moved, which its configuration does not except (ECO 2's does); `record` has no ECO 1 row. DRC passed (5,338 s)).
-Its views have not been written on this base. The ECO 2 column is
-from run I before its second repair round: `make eco2` on the ECO 1 of that
-base (started at commit f215af8; its repair round, report and
-count run by a copy of its recipe lines with the repair script of commit
-c6e2850, `runs/eco.rst`), judged by `signoff run signoff/iprx_eco2.toml
---only` with every check but `mutants`: `SIGNOFF FAIL iprx_eco2 (not signed
-off): 25 passed; failed: frozen, antenna, slack, record`. `frozen` failed on
-four of the flow's repair buffers that the ECO's repair round resized and
-moved; with their names excepted it passes (`--only frozen`, configuration
-of this commit). Its views were written by `make eco2-views`.
+Run I4 is round 3 again on the same round-2 database, with the repair
+script of commit 9cf1adb, which also sizes the signal buffers on failing
+paths for their load. Its view before routing was -0.205 ns, but sign-off
+(in part) found func -1.314 ns (109 endpoints) on a path through about
+fifty single-drive buffers in runs, 33 of them added by the round, not yet
+analysed; shift setup,
+hold, slew and capacitance were met. Sizing is off by default since then,
+and run I4 is not the base of the table.
 
-| target | limit | base (run I, two repair rounds) | ECO 1 (on that base) | ECO 2 (on run I after one round) |
+The ECO columns are on run I after round 2 (ECO 1 at commit 1953624, ECO 2
+finished at commit aff4b97 on the routed checkpoint of its repair round,
+after the diode-name fix), judged by `signoff run signoff/iprx_ecoN.toml
+--only` with every check but `mutants`. ECO 1: `SIGNOFF FAIL iprx_eco1 (not
+signed off): 24 passed; failed: frozen, antenna, slack, electrical,
+record`; `frozen` passes with the configuration of commit 80887aa (`--only
+frozen`, 7 of 7). ECO 2: `SIGNOFF FAIL iprx_eco2 (not signed off): 24
+passed; failed: frozen, antenna, slack, electrical, record`; `frozen`
+passes with the configuration of commit e0afd5e (`--only frozen`, 7 of 7).
+`slack` and `electrical` in both are the round-2 base's misses, except
+ECO 2's shift miss on its register read mux; each has one antenna net of
+its own; `record` has no ECO rows. ECO 2 misses its cell limit (333 of 300).
+Neither ECO has been applied to the base after round 3, and their views on
+the round-2 base were not written.
+
+| target | limit | base (run I, three repair rounds) | ECO 1 (on run I after two rounds) | ECO 2 (on run I after two rounds) |
 |---|---|---|---|---|
-| rebuild of one lost packet by one context | at most 2,400 cycles | 2,038 (bench `test=workload`) | 2,038 (`make eco1-bench`) | 2,038 (`make eco2-bench`) |
+| rebuild of one lost packet by one context | at most 2,400 cycles | 2,038 (bench `test=workload`) | 2,038 (`make eco1-bench`) | 2,038 (sign-off `bench` with the ECO's design) |
 | input stall cycles, playout underruns | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 | bench runs on RTL | all pass | 17 of 17 items (sign-off `bench`) | 17 of 17 items (sign-off `bench` with the ECO's design) | 17 of 17 items (sign-off `bench` with the ECO's design) |
 | bench on both netlists | all pass | gatesim 24 of 24 | gatesim 24 of 24 | gatesim 24 of 24 |
-| mutants caught (all / control) | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%); survivors 6 and 16 (all) and 111 (control); 16 and 111 proved by `make proofs` (sign-off `mutants` passes) | 28 of 30 / 19 of 20, the base's survivors (`make eco1-mutants` at commit a4f0f53; the ECO's RTL has not changed since) | 28 of 30 / 19 of 20, the base's survivors (`make eco2-mutants` at commit a4f0f53, sign-off `mutants` passes) |
+| mutants caught (all / control) | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%); survivors 6 and 16 (all) and 111 (control); 16 and 111 proved by `make proofs` (sign-off `mutants` passes) | 28 of 30 / 19 of 20, the base's survivors (`make eco1-mutants` at commit a4f0f53; the ECO's RTL has not changed since) | 28 of 30 / 19 of 20, the base's survivors (`make eco2-mutants` at commit a4f0f53) |
 | line and branch coverage | 90% | passed, 3 of 3 items | passed, 3 of 3 items | passed, 3 of 3 items |
 | equivalence to the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 |
-| cells added or moved by the ECO | at most 300 | - | 17 of 300: 12 added (the patch's 4, 6 diodes, 2 repair buffers), 1 removed, 5 resized (own count); `frozen` 6 of 7 (2 base repair buffers resized and moved) | **323 of 300**: 314 added (266 of the patch with 28 flops; 48 repair buffers: 29 fanout, 12 long-wire, 7 setup), 74 removed, 9 resized (own count); `frozen` 7 of 7 with the repair buffers' names excepted |
+| cells added or moved by the ECO | at most 300 | - | 17 of 300: 12 added (the patch's 4, 6 diodes, 2 repair buffers), 1 removed, 5 resized (own count); `frozen` 7 of 7 with `fanout*` excepted | **333 of 300**: 326 added (the patch's 266 with 28 flops; 29 fanout, 10 long-wire and 4 setup buffers; 17 diodes), 74 removed, 7 resized (own count); `frozen` 7 of 7 with its except list |
 | clock-domain crossings | listed schemes | 7 of 7 | 7 of 7 | 7 of 7 |
-| utilization, aspect | 48% at RTL freeze, 1.35 to 1.65 | 50.4% final, aspect 1.533 (own check, `make final-check`) | not measured | not measured |
+| utilization, aspect | 48% at RTL freeze, 1.35 to 1.65 | 50.6% final, aspect 1.533 (own check, `make final-check`) | not measured | not measured |
 | global-route overflow | 0 | 0 | - | - |
-| routing | no violation, open or short | no marker and no short (sign-off `routing` 6 of 6); router 0 after each detailed route | no marker and no short (`routing` 6 of 6); router 0 after the script's route and after both sessions of its repair round | no marker and no short (`routing` 6 of 6); the script's route left 135 violations after four passes, its repair round's route 0 after eight |
-| setup, slow corner | WNS 0 | func -0.940 ns (303 endpoints, 67.3 ns; worst from the store's path FIFO head to bank 2's pin register), shift -0.243 ns (5, the core reset's fanout tree to a clock gate enable) | func -0.939 ns (322 endpoints, 85.1 ns; the base's worst path), shift -0.240 ns (5, the base's) | func -1.869 ns (405 endpoints, 106.2 ns), the base's worst path; shift -0.226 ns (10, ring node address to `u_registers.reg_rdata[11]` through the patch's read mux) |
-| hold, every corner | WNS 0 | met at every corner (worst +0.050 ns) | met at every corner (worst +0.050 ns) | the base's 3 / 1 / 2 endpoints (-0.115 / -0.001 / -0.009 ns) |
-| clock-pin slew at typical | 150 ps | met (sign-off `clocks` 22 of 22) | met (`clocks` 22 of 22) | met (`clocks` 22 of 22) |
-| register skew, core_clk at slow | 0.5 ns (own bound) | 1.306 ns (3.439 to 4.745 ns, own check on the SPEF, `make clock-check-final`) | - | - |
-| slew, capacitance, fanout | Liberty's limits | slew and fanout met; 1 capacitance pin at slow (309.9 fF against 300, `fanout18102/X`) | the base's capacitance pin (309.9 fF) | met (`electrical` 19 of 19; its repair round opened the base's capacitance pin's net) |
-| antennas | none | 5 nets (worst ratio 412.17 against 200, Metal2 at a bank's data pin register) after round 2's antenna round; 33 after round 1 | 3 nets: two of the base's 5 and one more (`path_data[127]`, ratio 304.95) | 40 nets: the base's 33 and 7 of the patch (antenna repair was off in its repair round) |
-| DRC and LVS | clean | DRC: no marker from the kit's deck (5,210 s; density not checked); LVS clean (13 of 13) | DRC: no marker (5,338 s; density not checked); LVS clean (13 of 13) | DRC: no marker (6,231 s; density not checked); LVS clean (13 of 13) |
-| static IR drop | 3% per rail | 0.29% VDD, 0.21% VSS (fed at the TopMetal2 pins) | passed (`ir` 2 of 2) | passed (`ir` 2 of 2) |
-| power on the workload | reported | 66.8 mW (typical, the workload's activity) | 66.8 mW | 66.9 mW |
-| scan shift through every chain | all 8 | 8 of 8, 10,287 registers (own check) | 8 of 8 (own check on its final database) | 8 of 8, 10,315 registers (run I) |
-| four-state reset check | all control outputs known | RTL and synthesized netlist (own check; the synthesized netlist is the one of the earlier run, unchanged by the repair rounds) | not run | final netlist passes (own check) |
+| routing | no violation, open or short | no marker and no short (sign-off `routing` 6 of 6); router 0 after each detailed route | no marker and no short (`routing` 6 of 6) | no marker and no short (`routing` 6 of 6); its repair round's routes 0 |
+| setup, slow corner | WNS 0 | func -0.471 ns (111 endpoints, 14.2 ns; worst in the one-cycle merge loop, `loop_seq[1]` to `claim_slot[3]`), shift -0.260 ns (8, the core reset's fanout tree to clock gate enables) | func -0.939 ns (322 endpoints, 85.1 ns; the round-2 base's worst path), shift -0.240 ns (5, the base's) | func -0.934 ns (320 endpoints, 84.2 ns; the round-2 base's worst path), shift -0.431 ns (2, ring node address to `u_registers.reg_rdata[11]` through the patch's read mux) |
+| hold, every corner | WNS 0 | met at every corner (worst +0.022 ns) | met at every corner (worst +0.050 ns) | met at every corner (worst +0.048 ns) |
+| clock-pin slew at typical | 150 ps | **150.54 ps on 2 pins** (sinks that round 3's clock split put behind a second buffer; `clocks` 20 of 22) | met (`clocks` 22 of 22) | met (`clocks` 22 of 22) |
+| register skew at slow | 0.5 ns (own bound) | core_clk 1.311 ns (3.442 to 4.752 ns), sdi_clk 0.511 ns (own check on the SPEF, `make clock-check-final`) | - | - |
+| slew, capacitance, fanout | Liberty's limits | met (`electrical` failed only on the pending capacitance row, which nothing failed under and which is now removed) | the round-2 base's capacitance pin (309.9 fF) | the round-2 base's capacitance pin (310 fF) |
+| antennas | none | 3 nets (worst ratio 412.17 against 200, Metal2 at a bank's data pin register); 5 after round 2, 33 after round 1 | 3 nets: two of the round-2 base's 5 and one more (`path_data[127]`, ratio 304.95) | 2 nets: one of the round-2 base's (ratio 287.35) and one of the patch's (`_eco2_g139_/B`, ratio 382.62 on Metal3) |
+| DRC and LVS | clean | DRC: no marker from the kit's deck (6,485 s; density not checked); LVS clean (13 of 13) | DRC: no marker (5,338 s; density not checked); LVS clean (13 of 13) | DRC: no marker (7,159 s; density not checked); LVS clean (13 of 13) |
+| static IR drop | 3% per rail | passed (`ir` 2 of 2, fed at the TopMetal2 pins) | passed (`ir` 2 of 2) | passed (`ir` 2 of 2) |
+| power on the workload | reported | 66.9 mW (typical, the workload's activity) | 66.8 mW | 67.0 mW |
+| scan shift through every chain | all 8 | 8 of 8, 10,287 registers (own check) | 8 of 8 (own check on its final database) | 8 of 8, 10,315 registers (own check on its final database) |
+| four-state reset check | all control outputs known | RTL and synthesized netlist (own check; the synthesized netlist is the one of the earlier run, unchanged by the repair rounds) | not run | not run on this database (its final netlist on run I after one round passed) |
 
 ## Open items
 
-- Setup after two repair rounds: func -0.940 ns (303 endpoints; worst
-  from the store's path FIFO head in the west strip to a bank's pin
-  register), shift -0.243 ns (5, the core reset's fanout tree to clock gate
-  enables). Round 2 took func from -1.865 ns to -0.940 ns; its estimate
-  before routing was -0.547 ns (123 endpoints), so the route costs about
-  0.4 ns. A third round has not run.
-- Capacitance and antennas: one pin at 309.9 fF against 300; 5 antenna nets
-  after round 2 (33 after round 1). Each round places diodes once.
+- Setup after three repair rounds: func -0.471 ns (111 endpoints; worst in
+  the one-cycle merge loop), shift -0.260 ns (8, the core reset's fanout
+  tree of single-drive buffers to clock gate enables). Round 3 timed the
+  nets it changed with calibrated estimates and routed better than its own
+  view (-0.729 ns before routing). Buffer sizing by load (commit 9cf1adb)
+  took the same round's view to -0.205 ns but its routed database to
+  -1.314 ns at sign-off (run I4, `runs/route_i.rst`), on a path through
+  about fifty single-drive buffers, 33 of them added by the round; not
+  analysed, and sizing is
+  off by default. `make repair` from a clean build runs rounds 1 and 2 with
+  today's script, not with the older scripts of run I's first two rounds.
+- Antennas: 3 nets after round 3 (the same bank data pin net3778 at 412.17
+  since round 2). Each round places diodes once.
+- Clock: core_clk register skew 1.311 ns against our bound of 0.5 ns (the
+  tree builder moves branch points off the banks into the strips; four
+  attempts did not close it), sdi_clk skew 0.511 ns and 2 clock pins at
+  150.54 ps, both from the repair stage's clock-pin slew split, which put
+  the same four sdi_clk sinks behind a second buffer in round 3.
+- A Tcl script of the flow must not be edited while a session runs it:
+  round 3's first session read the changed file after its route and
+  stopped (its checkpoint was complete and the round was resumed).
+- The ECOs are on run I after two rounds, not yet on the base after three.
+  ECO 2 misses its cell limit: 333 of 300 (the patch is 266 cells, and its
+  nets needed 43 repair buffers and 17 diodes), its shift setup misses
+  0.431 ns on its register read mux, and it has one antenna net of its own;
+  ECO 1 has one antenna net of its own. Their views on this base were not
+  written.
+- Views: `make views` last wrote run I's after round 1, and `make
+  eco1-views` and `make eco2-views` the ECOs on it; none has been written
+  on the base after round 3.
 - The route after the diodes, which had stalled in one router worker for
-  over 90 minutes, ran clean in 7.4 minutes once it ran in a new session on
-  the round's routed checkpoint (`runs/route_i.rst`); why the same route in
-  the session of an earlier route begins with several times the violations
-  is not known.
-- Clock tree skew: 1.306 ns at slow against our bound of 0.5 ns. The tree
-  builder, in its obstruction-aware mode, moves branch points that fall on
-  the banks into the strips, so 236 clock buffers lie over 200 um from
-  their loads (up to 1.45 mm). Four attempts did not close it
-  (`runs/route_i.rst`).
-- ECO 1 on the new base: 17 cells of 300. It fails `frozen` on two of the
-  base's repair buffers that its repair round resized and moved (ECO 1's
-  configuration excepts only `_*`), and one antenna net of its own; the
-  rest are the base's misses. Its views were not written.
-- ECO 2 on the new base did not finish: its repair round's antenna session
-  stopped with a segmentation fault in the diode repair (14 antenna nets
-  found, `build/eco2`), not analysed. The ECO 2 column is the earlier base's.
-- ECO 2 on run I misses its cell limit: 323 added and moved against 300.
-  The patch is 266 cells (28 registers), and its nets needed 48 repair
-  buffers (29 for the Liberty fanout limit of 8, 12 for long wires between
-  inputs far apart, 7 for setup). Its shift setup misses 0.226 ns on its
-  register read mux (10 endpoints), and 7 antenna nets are its own
-  (antenna repair was off in its repair round). Everything else of its
-  sign-off passes but the base's misses; `mutants` passes in `make
-  eco2-mutants` (28 of 30, 19 of 20).
-- Views: run I's, ECO 1's and ECO 2's were written by `make views`, `make
-  eco1-views` and `make eco2-views` (Liberty at slow, typical and fast, LEF,
-  GDS, netlist, SPEF, SDC).
+  over 90 minutes, runs clean once it runs in a new session on the round's
+  routed checkpoint; why the same route in the session of an earlier route
+  begins with several times the violations is not known.
 - The strict antenna deck for the SRAM pins (`make antenna-strict`): 524
-  markers on run I's GDS, all Ant.b (186 on run E2's), not repaired
-  (`runs/route_i.rst`).
+  markers on run I's GDS after round 1, all Ant.b (186 on run E2's), not
+  repaired (`runs/route_i.rst`).
 - `make signoff` from a clean checkout has not run as one command: its
-  flow alone now takes about four hours (63 minutes to the routed
-  database, about 90 minutes per repair round), and sign-off about two.
+  flow alone takes about five hours (63 minutes to the routed database,
+  60 to 100 minutes per repair round), and sign-off about two.
 - Mutant 6 (bank 1's read order stuck toward recovery) is caught by `make
   store-check-fail` but not by the sign-off's own mutant runs, which cannot
   reach inside the store.
@@ -132,8 +137,16 @@ of this commit). Its views were written by `make eco2-views`.
 
 ## Closed since run D
 
+- Capacitance: no pin over the limit on run I after round 3 (309.9 fF on
+  one pin after round 2).
+- ECO 2's repair round no longer crashes in the diode repair: the tool's
+  diode counter reached a name in use where the patch had removed a diode;
+  the repair stage now holds the existing diodes' names during the call.
+- ECO 1's and ECO 2's `frozen` on run I after two rounds: 7 of 7 each with
+  the repair buffers that their rounds changed excepted by name.
 - LVS: run I's own GDS and database compare clean (sign-off `lvs`).
-- Clock-pin slew at typical: met on run I, whose repair round gives the
+- Clock-pin slew at typical (met after rounds 1 and 2; 2 pins 0.54 ps over
+  after round 3, open above): met on run I, whose repair round gives the
   slow sinks of a clock net a buffer at their centre (was 262 ps on 23 pins
   in run E3, 313 ps on 25 pins on run H before repair).
 - Routing on the repaired database: no marker and no short on run I after
@@ -209,7 +222,7 @@ of this commit). Its views were written by `make eco2-views`.
 | `make place-global` | ORFS flow through global placement and scan stitching (as in CI) |
 | `make place` | ORFS flow through placement with our hooks |
 | `make cts`, `make route`, `make finish` | clock trees, routing, and the final database with its GDS |
-| `make repair` | `IPRX_REPAIR_ROUNDS` (2) rounds, each: repair on the routed database with the last extraction scaled to sign-off's slow and fast corners, incremental global and detailed routing, antenna rounds, fill, final report and GDS again |
+| `make repair` | `IPRX_REPAIR_ROUNDS` (3) rounds, each: repair on the routed database with the last extraction scaled to sign-off's slow and fast corners, changed nets estimated with wire RC calibrated on that extraction, signal buffers on failing paths sized for their load, incremental global and detailed routing, antenna rounds, fill, final report and GDS again |
 | `make views`, `make eco1-views`, `make eco2-views` | hand-off views of each revision's database: Liberty at slow, typical and fast (one session each), abstract LEF, GDS, netlist, SPEF, SDC, the final report and sign-off's timing and IR reports, in `build/flow/views`, `build/eco1/views` and `build/eco2/views` |
 | `make antenna-strict` | the kit's antenna deck without its higher-metal driver credit, on the final GDS |
 | `make route-congestion-map`, `make route-crossings` | Metal4 and Metal5 usage maps of the global route, and the nets between channels by unit and bus |
