@@ -32,7 +32,7 @@ commit 0029a21, round 2 with that of commit 3915e04 (its diodes in a
 session of their own), round 3 with that of commit aff4b97, which times the
 nets it changes with placement estimates calibrated on the extraction.
 Sign-off ran on it in full (`signoff run signoff/iprx.toml -j 8 --out
-build/signoff/iprx`, pending rows of commit 2079b08): `SIGNOFF FAIL iprx (not signed off): 25 passed; failed: clocks, electrical; open: antenna, slack, record`. `electrical` failed only on the pending capacitance row, which nothing failed under (removed in this commit), and `clocks` on two clock pins 0.54 ps over (a pending row in this commit). DRC passed (the kit's deck, no marker, 6,485 s; its density rules are not part of the check as configured), LVS is clean, gate simulation passes 24 of 24, hold is met at every corner (worst +0.022 ns).
+build/signoff/iprx`, pending rows of commit 2079b08): `SIGNOFF FAIL iprx (not signed off): 25 passed; failed: clocks, electrical; open: antenna, slack, record`. `electrical` failed only on the pending capacitance row, which nothing failed under (removed in commit a70fa2e), and `clocks` on two clock pins 0.54 ps over (a pending row since commit a70fa2e). DRC passed (the kit's deck, no marker, 6,485 s; its density rules are not part of the check as configured), LVS is clean, gate simulation passes 24 of 24, hold is met at every corner (worst +0.022 ns).
 Setup misses func -0.471 ns (111 endpoints; -0.940 after round 2) and shift
 -0.260 ns (8). The capacitance pin of round 2 is gone, and 3 antenna nets
 remain.
