@@ -187,6 +187,15 @@ export IPRX_REPAIR_CAP_MARGIN ?= $(CAP_MARGIN)
 # -0.471 ns for the same round without it.
 export IPRX_BUFFER_SIZING_LOAD ?= 0
 export IPRX_BUFFER_SIZING_SLACK ?= 0.1
+# Runs of at least this many rebuffer cells that drive only the next one
+# lose all but their last cell before a base repair round's repair
+# (rebuffer_chains.tcl); 0 only lists them.
+export IPRX_REBUFFER_CHAIN_MIN ?= 3
+# A repair round bounds every net's slew at this many ns for its own repair
+# (eco_repair.tcl, SLEW TARGET); 0 leaves Liberty's limits alone.
+export IPRX_REPAIR_MAX_SLEW ?= 1.0
+# 1: a repair round's setup repair inserts no buffers (eco_repair.tcl).
+export IPRX_REPAIR_SKIP_BUFFERING ?= 0
 # 1 stops a repair round after its report before routing, writing nothing
 # (a study of the repair on a copy of a routed database).
 export IPRX_REPAIR_STUDY ?= 0

@@ -12,7 +12,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
 .PHONY: synth floorplan place-global place cts route finish repair antenna-strict views eco1-views eco2-views route-congestion-map route-crossings place-congestion place-picture route-picture \
-        synth-stats floorplan-check-global floorplan-check floorplan-check-fail final-check \
+        repair-study synth-stats floorplan-check-global floorplan-check floorplan-check-fail final-check \
         clock-check clock-check-final clock-check-fail flow-clean
 
 # Each stage writes its database to $(FLOW_RESULTS). The flow copies only
@@ -75,6 +75,23 @@ repair: finish
 	    $(ORFS) do-6_report do-gds && touch $$stamp || exit 1; \
 	  fi; \
 	  awk 'NF == 0 {blank++} blank < 2' $(FLOW_REPORTS)/6_eco_repair_$${round}_before.rpt; \
+	done
+
+# REPAIR STUDY
+# One repair round on a copy of the newest final database, its SDC and its
+# parasitics, stopped before routing (IPRX_REPAIR_STUDY = 1), in
+# STUDY_WORK; its reports are 6_eco_repair_<STUDY_ROUND>_*.rpt there.
+# Settings of the round go on the command line. Not part of the flow.
+STUDY_WORK ?= $(FLOW_ROOT)/build/repair_study
+STUDY_ROUND ?= 9
+repair-study:
+	mkdir -p $(STUDY_WORK)/$(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef $(STUDY_WORK)/$(ECO_RESULTS)/
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(STUDY_WORK) \
+	  NUM_CORES=$(FLOW_CORES) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_repair.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_repair_$(STUDY_ROUND) IPRX_REPAIR_ROUND=$(STUDY_ROUND) IPRX_REPAIR_STUDY=1
+	for stage in before after; do \
+	  awk 'NF == 0 {blank++} blank < 2' $(STUDY_WORK)/reports/ihp-sg13g2/iprx/base/6_eco_repair_$(STUDY_ROUND)_$$stage.rpt; \
 	done
 
 # STRICT ANTENNA DECK

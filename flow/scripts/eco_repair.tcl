@@ -3,10 +3,23 @@ source [file join [file dirname [info script]] timing_report.tcl]
 source [file join [file dirname [info script]] eco_open_paths.tcl]
 source [file join [file dirname [info script]] wire_rc_calibrate.tcl]
 source [file join [file dirname [info script]] buffer_sizing.tcl]
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 load_design 6_final.odb 6_final.sdc
 set_thread_count $::env(NUM_CORES)
 set round $::env(IPRX_REPAIR_ROUND)
 set stem $::env(REPORTS_DIR)/6_eco_repair_$round
+
+# REBUFFER CHAINS (rebuffer_chains.tcl), on the base only: runs of rebuffer
+# cells at least IPRX_REBUFFER_CHAIN_MIN deep come out before the repair
+# (0 only lists them). This happens before the incremental global route
+# starts, since the global router stops with GRT-0703 when a buffer comes
+# out under it (run J's first study). The nets that the removal joined are
+# then marked for the global router, timed with placement estimates (their
+# sections are dropped from the extracted parasitics that the round reads)
+# and routed again.
+set chain_min [expr {([info exists ::env(IPRX_REPAIR_KEEP)] && $::env(IPRX_REPAIR_KEEP) ne "") ? 0 :
+  $::env(IPRX_REBUFFER_CHAIN_MIN)}]
+set chain_nets [iprx_rebuffer_chains $chain_min [expr {$chain_min > 0}] "before repair"]
 
 # CONSTRAINTS AND PARASITICS
 # The flow constraints on the built tree, as in the tree hook, and the
@@ -27,6 +40,14 @@ source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] route_layers.tcl]
 remove_fillers
 global_route -start_incremental
+# A joined net is disconnected and connected again at one pin, so that the
+# incremental global route sees it changed.
+foreach name $chain_nets {
+  set net [[ord::get_db_block] findNet $name]
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+}
 set ::clock_tree_built 1
 source $::env(IPRX_SDC_DIR)/flow.sdc
 estimate_parasitics -placement
@@ -37,6 +58,14 @@ if {[exec sed -n 12p $spef] ne "*C_UNIT 1 PF"} {
 foreach {corner scale} [list slow $::env(IPRX_CAP_SCALE_SLOW) fast $::env(IPRX_CAP_SCALE_FAST)] {
   set scaled $::env(RESULTS_DIR)/6_final_$corner.spef
   exec sed "12s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
+  if {[llength $chain_nets] > 0} {
+    set listing $::env(RESULTS_DIR)/6_eco_repair_${round}_joined.txt
+    set channel [open $listing w]
+    puts $channel [join $chain_nets \n]
+    close $channel
+    exec python3 [file join [file dirname [info script]] spef_drop_nets.py] $scaled $scaled.part $listing
+    file rename -force $scaled.part $scaled
+  }
   puts "eco repair: $corner corner reads $scaled, [exec sed -n 12p $scaled]"
   read_spef -corner $corner $scaled
 }
@@ -67,6 +96,10 @@ proc iprx_net_signatures {} {
 }
 
 set before [iprx_net_signatures]
+# The joined nets are routed again in any case.
+foreach name $chain_nets {
+  dict unset before $name
+}
 set placed {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -96,6 +129,7 @@ proc iprx_clock_slew {limit} {
     }
   }
   set slow [dict create]
+  set ::iprx_clock_slew_skipped 0
   set worst 0.0
   foreach pin $sinks {
     set slew [get_property $pin slew_max]
@@ -105,9 +139,19 @@ proc iprx_clock_slew {limit} {
     set worst [expr {max($worst, $slew)}]
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      dict lappend slow $net $iterm
+    if {$net eq "NULL"} {
+      continue
     }
+    # A net that an earlier round's split buffer drives is not split again:
+    # run I's round 3 put four sdi_clk sinks behind a second split buffer,
+    # which raised that clock's skew to 0.511 ns and left two pins at
+    # 150.54 ps at typical.
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match clkslew_* [[$driver getInst] getName]]} {
+      incr ::iprx_clock_slew_skipped
+      continue
+    }
+    dict lappend slow $net $iterm
   }
   set master [[ord::get_db] findMaster sg13g2_buf_8]
   set number 0
@@ -139,8 +183,9 @@ proc iprx_clock_slew {limit} {
     $buffer setPlacementStatus PLACED
     incr number
   }
-  puts [format "eco repair: clock-pin slew over %.3f ns at %d sinks (worst %.3f ns) on %d nets, one buffer each" \
-    $limit [tcl::mathop::+ 0 {*}[lmap {net iterms} $slow {llength $iterms}]] $worst $number]
+  puts [format "eco repair: clock-pin slew over %.3f ns at %d sinks (worst %.3f ns) on %d nets, one buffer each;\
+    %d sinks behind an earlier split left as they are" \
+    $limit [tcl::mathop::+ 0 {*}[lmap {net iterms} $slow {llength $iterms}]] $worst $number $::iprx_clock_slew_skipped]
   return $number
 }
 if {(![info exists ::env(IPRX_REPAIR_KEEP)] || $::env(IPRX_REPAIR_KEEP) eq "") && $::env(IPRX_CLOCK_SLEW_SLOW) > 0} {
@@ -288,6 +333,20 @@ if {[llength $keep_nets] == 0 && $::env(IPRX_BUFFER_SIZING_LOAD) > 0} {
     }
   }
 }
+# SLEW TARGET
+# Setup repair inserts buffers where a net has several loads, and leaves a
+# single-drive gate on one long net: on run J's routed database it left
+# the merge loop's worst path with an o21ai_1, a nor4_2 and a nand3_1 each
+# on about 0.1 pF and 1.2 to 1.5 ns of slew at slow, 4.2 ns of the path
+# (runs/route_j.rst). Liberty allows such slews, so the repair of slew and
+# capacitance does not see them. With IPRX_REPAIR_MAX_SLEW (ns, 0 off) the
+# round bounds every net's slew for its own repair, so those gates get
+# buffers or a larger size. The bound lives in this session only; the
+# design's constraints and sign-off's limits are unchanged.
+if {$::env(IPRX_REPAIR_MAX_SLEW) > 0} {
+  set_max_transition $::env(IPRX_REPAIR_MAX_SLEW) [current_design]
+  puts "eco repair: slew bounded at $::env(IPRX_REPAIR_MAX_SLEW) ns for this round's repair"
+}
 repair_design -slew_margin $::env(IPRX_REPAIR_SLEW_MARGIN) -cap_margin $::env(IPRX_REPAIR_CAP_MARGIN)
 # Pin swapping moves a cell's inputs between its nets, and on an ECO
 # database it tried to move a pin of a kept net (ODB-0372, ECO 2 on run I),
@@ -297,8 +356,14 @@ set setup_options {}
 if {[llength $keep_nets] > 0} {
   lappend setup_options -skip_pin_swap -skip_gate_cloning
 }
+# IPRX_REPAIR_SKIP_BUFFERING = 1: setup repair sizes, swaps and clones but
+# inserts no rebuffer cells, whose runs are listed after it.
+if {$::env(IPRX_REPAIR_SKIP_BUFFERING)} {
+  lappend setup_options -skip_buffering
+}
 repair_timing -setup -setup_margin $::env(IPRX_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
   -skip_buffer_removal {*}$setup_options
+iprx_rebuffer_chains 0 0 "after setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 set kept [iprx_legalize $placed "after repair"]
 repair_design -slew_margin $::env(IPRX_REPAIR_SLEW_MARGIN) -cap_margin $::env(IPRX_REPAIR_CAP_MARGIN)
