@@ -303,6 +303,16 @@ placement repair, scan flops and buffers included.
      - 0
      - router 0 (sign-off routing not run)
      - not measured
+   * - run J after round 1 (flow rebuilt; repair stage of commit d64c5e2: slew bounded at 1.0 ns, rebuffer runs removed)
+     - 19:36
+     - 140 / 210 / 106
+     - repair round 1; sign-off in part
+     - -0.821
+     - -3.8
+     - -0.095 (slow), -0.017 (fast)
+     - 0
+     - 0 (sign-off routing)
+     - not measured
 
 In the row "first pass, 3310 um core", timing and area are taken after the
 clock tree and its repair, with propagated clocks and placement parasitics
@@ -324,11 +334,14 @@ slow, hold at slow, DRC the routing check's markers and the area its
 cell area. Run E3's row is sign-off's too, with hold met at every corner;
 its area is the flow's final report's standard-cell area, fill included.
 Runs F and G stop after the detailed route: setup is the flow's at global
-route, DRC the router's count after its last pass. Run I's row is
-sign-off's, as run E2's.
+route, DRC the router's count after its last pass. Run I's and run J's
+rows are sign-off's, as run E2's.
 
 The runs that decided something have their own record:
 
+- ``route_j.rst``: run J, the flow rebuilt on a new machine, the studies
+  of the repair round (slew bound, rebuffer runs) and its first round with
+  sign-off in part.
 - ``route_i.rst``: run I, where the slow clock pins come from, the clock
   buffer study, the clock-pin slew split, the whole sign-off after each of
   three repair rounds, the calibrated estimates and buffer sizing (run I4),

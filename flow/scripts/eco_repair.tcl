@@ -342,8 +342,10 @@ if {[llength $keep_nets] == 0 && $::env(IPRX_BUFFER_SIZING_LOAD) > 0} {
 # capacitance does not see them. With IPRX_REPAIR_MAX_SLEW (ns, 0 off) the
 # round bounds every net's slew for its own repair, so those gates get
 # buffers or a larger size. The bound lives in this session only; the
-# design's constraints and sign-off's limits are unchanged.
-if {$::env(IPRX_REPAIR_MAX_SLEW) > 0} {
+# design's constraints and sign-off's limits are unchanged. An ECO's round
+# keeps Liberty's limits, since every buffer it adds counts against the
+# ECO's cell limit.
+if {$::env(IPRX_REPAIR_MAX_SLEW) > 0 && [llength $keep_nets] == 0} {
   set_max_transition $::env(IPRX_REPAIR_MAX_SLEW) [current_design]
   puts "eco repair: slew bounded at $::env(IPRX_REPAIR_MAX_SLEW) ns for this round's repair"
 }

@@ -1,0 +1,276 @@
+Run J: the flow rebuilt, and a repair round that bounds slew and removes rebuffer runs
+====================================================================================
+
+The machine that held run I had been replaced and ``build/`` was empty. Run
+J is ``make place FLOW_CORES=10`` and ``make finish FLOW_CORES=14`` from an
+empty ``build/`` (80 minutes), then the repair stage. Up to the routed
+database it repeats run I exactly at the same thread counts: the same
+placement and tree figures, and the same seven detailed-route passes.
+
+.. code-block:: text
+
+   after the clock tree and repair (placement parasitics, slow corner)
+   core_clk           -1.165      -57.443       179          0.050
+   detailed route, violations after each pass
+   56,779  20,877  20,048  843  108  71  0
+   on the routed database, before repair round 1 (extracted parasitics)
+   core_clk           -3.152    -1236.130      1384         -0.063
+   path delay         -0.199       -1.212         8              -
+
+Studies of the repair round
+---------------------------
+
+``make repair-study`` (new, ``flow/flow.mk``) runs one repair round on a
+copy of the routed database and stops after the repair, before routing
+(``IPRX_REPAIR_STUDY=1``), in about eight minutes at 5 threads. Three ran
+side by side at a time. The figures are the round's own view: extracted
+parasitics, with calibrated placement estimates on the nets that it
+changed.
+
+.. list-table:: repair round 1 on run J's routed database, before routing, slow corner
+   :header-rows: 1
+
+   * - study
+     - settings
+     - core_clk WNS (ns)
+     - TNS (ns)
+     - failing
+     - design repair buffers
+     - setup buffers
+     - nets changed
+   * - a
+     - as at commit 22d92af
+     - -1.377
+     - -34.7
+     - 154
+     - 344
+     - 129
+     - 1,929
+   * - b, c
+     - rebuffer runs removed inside the incremental global route
+     - stopped with GRT-0703
+     -
+     -
+     -
+     -
+     -
+   * - d
+     - slew bound 0.8 ns
+     - -0.186
+     - -4.5
+     - 55
+     - 5,137
+     - 77
+     - 13,670
+   * - e
+     - slew bound 0.5 ns
+     - -0.658
+     - -101.8
+     - 320
+     - 11,939
+     - 274
+     - 26,968
+   * - f
+     - slew bound 0.3 ns
+     - legalization failed (DPL-0036), 28,058 buffers
+     -
+     -
+     -
+     -
+     -
+   * - g
+     - slew bound 1.2 ns
+     - -0.059
+     - -0.09
+     - 3
+     - 2,115
+     - 131
+     - 7,434
+   * - h
+     - slew bound 1.6 ns
+     - -0.257
+     - -11.1
+     - 96
+     - 906
+     - 282
+     - 4,398
+   * - i
+     - 1.2 ns, rebuffer runs 3 deep or more removed first
+     - -0.058
+     - -0.08
+     - 3
+     - 2,119
+     - 216
+     - 7,550
+   * - j
+     - as i, setup repair without buffering
+     - -1.140
+     - -165.5
+     - 314
+     - 2,119
+     - 0
+     - 7,449
+   * - k
+     - 1.0 ns, rebuffer runs 3 deep or more removed first
+     - +0.028
+     - 0
+     - 0
+     - 3,224
+     - 40
+     - 9,761
+
+Hold after the round was +0.050 ns at fast in every study but e (+0.025).
+
+What study a showed. Its worst path is the merge loop (``u_merge.loop_seq[11]``
+to ``u_merge.ev_fec_dropped``), and 4.2 ns of it are three single-drive gates
+on long nets: an ``sg13g2_o21ai_1`` on 129 fF (1.25 ns of slew, 1.00 ns of
+delay), an ``sg13g2_nor4_2`` on 86 fF (1.27 ns, 1.50 ns) and an
+``sg13g2_nand3_1`` on 103 fF (1.49 ns, 1.76 ns). Liberty allows these slews,
+so the repair of slew and capacitance leaves them, and setup repair, which
+buffers a net to isolate some of its loads, did not buffer these one-load
+nets. The round now bounds the slew of every net for its own repair
+(``IPRX_REPAIR_MAX_SLEW``, ``set_max_transition`` in the round's session
+only; the design's constraints and sign-off's limits are unchanged), and
+the resizer's slew repair then buffers or sizes them. With the slew margin
+of 20%, a bound of 1.0 ns repairs above 0.8 ns.
+
+What study d showed. With the bound, the worst path ran through
+``rebuffer13308`` to ``rebuffer13279``, seven ``sg13g2_buf_1`` in a row,
+each driving only the next (0.72 ns), which the placement repair had
+strung. Such runs are now removed at the start of each round
+(``flow/scripts/rebuffer_chains.tcl``, ``IPRX_REBUFFER_CHAIN_MIN``): every
+cell of a tree of rebuffer cells at least three deep. Removing them under
+the incremental global route stopped the router (GRT-0703, studies b and c:
+the router merges the two nets' routes at the removed buffer's pin and
+finds no segment there), so they come out before it starts. The nets that
+the removal joins are then disconnected and connected again at one pin so
+that the incremental route takes them up, their sections are dropped from
+the extracted parasitics that the round reads
+(``flow/scripts/spef_drop_nets.py``), so they are timed on placement
+estimates, and they are routed again. In study i the script stopped on the
+first try because the parasitics file escapes the dots and brackets of
+names (``u_merge\.loop_seq\[1\]``) and the list did not: the drop script
+fails when a listed net is not found, and it did.
+
+Study j shows that setup repair needs its buffers (-1.140 ns without
+them). Studies g and i strung new rebuffer runs 31 and 34 deep; study k,
+with the lower bound, needed 40 setup buffers, and its deepest new run is
+seven cells. Study k is the round as committed (commit d64c5e2), and
+``make repair`` now runs with a bound of 1.0 ns and removes runs three
+deep or more.
+
+The same commit stops the clock-pin slew split from splitting a net that
+an earlier round's split buffer drives (run I's round 3 did, which raised
+sdi_clk's skew to 0.511 ns and left two pins at 150.54 ps).
+
+Repair round 1
+--------------
+
+``make repair IPRX_REPAIR_ROUNDS=1 FLOW_CORES=14`` (repair script of commit
+d64c5e2, the settings of study k) repeated study k's repair exactly at 14
+threads:
+
+.. code-block:: text
+
+   rebuffer chains before repair: 250 rebuffer cells; runs of two or more by depth (depth, runs): 2 39 3 3 4 1 7 1 11 1 17 1 22 1
+   rebuffer chains before repair: removed 70 cells of runs 3 or more deep; 8 nets joined
+   eco repair: clock-pin slew over 0.160 ns at 40 sinks (worst 0.420 ns) on 27 nets, one buffer each
+   eco repair: slew bounded at 1.0 ns for this round's repair
+   repair_design: 2,800 slew, 36 fanout, 24 capacitance pins; 3,224 buffers in 2,152 nets, 1,872 resized
+   setup: 644 endpoints; 40 buffers, 114 resized, 26 pin swaps
+   rebuffer chains after setup repair: 220 rebuffer cells; runs of two or more by depth (depth, runs): 2 45 4 1 7 1
+   hold: 176 buffers
+   after repair round 1, before routing (extracted, placement estimates on changed nets)
+   core_clk            0.028        0.000         0          0.050
+   path delay          0.275        0.000         0              -
+   9,761 nets changed; legalization moved new cells up to 523 um (wire20302)
+   detailed route   91,753 21,929 20,099 3,271 1,603 1,148 819 601 524 389 201 183 65 36 33
+                    (15 passes, 80 minutes at 14 threads; 33 violations left at two spots,
+                    beside bank 5 at (2,182, 1,383) um and at (1,355, 1,420) um; the thirteenth
+                    pass ran 25 minutes on one thread)
+   antenna session  257 nets, 513 diodes, 0 cells moved; route 6,540 527 417 92 65 65 4 4 2 2 2 0
+                    (24 minutes); 19 antenna nets left
+   2 hours for the round, 22:25 to 00:24
+
+The antenna session's route also cleared the 33 violations that the first
+route had left. The flow's final report (extracted parasitics, unscaled)
+gives setup -0.03 ns (TNS -0.03 ns) at slow, on bank 5's ``pin_row[6]``,
+and hold -0.05 ns at slow on ``u_merge.u_fec_table.accepted[17]``, whose
+clock comes through one of the round's clock-pin slew buffers
+(``clkslew_1_10``).
+
+Sign-off on run J after round 1, in part
+----------------------------------------
+
+Sign-off's functional checks (``signoff run signoff/iprx.toml -j 12 --only
+lock,design,bench,coverage,mutants,size --out build/signoff/iprx_j_function``)
+ran while the round routed: 6 of 6 pass (bench 17 of 17, coverage 3 of 3,
+mutants 2 of 2 with survivors 6, 16 and 111 as before).
+
+The layout and timing checks on the round's database (``signoff run
+signoff/iprx.toml -j 10 --only gatesim,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals,record
+--out build/signoff/iprx_j``, pending rows of commit 22d92af) and DRC on
+its own (``--only drc --out build/signoff/iprx_j_drc``):
+
+.. code-block:: text
+
+   fail setup/func/slow: -0.82069 ns, u_store.g_path[1].u_fifo.head_valid to u_store.g_bank[5].u_bank.pin_row[6]; 19 of 23,465 endpoints, 3.804 ns
+   fail hold/func/slow: -0.095036 ns, u_merge.u_fec_table.g_entry[12].snbase[4] to u_merge.u_fec_table.accepted[17]/SCD; 3 endpoints
+   fail hold/func/fast: -0.017263 ns, u_store.u_write_fifo.g_entry[2].value[50] to u_playout.read_line_stamp[4]/SCD; 2 endpoints
+   (shift mode: the same hold misses; its setup is met, so its pending row failed as stale)
+   fail pending slew/*: nothing fails under the clock-pin slew row (clock-pin slew met)
+   open antenna: 19 nets (worst u_merge.skew_stage_valid[1], ratio 543.08)
+   PASS electrical 19 of 19, routing 6 of 6, gatesim 24 of 24, equiv 6 of 6, power 5 of 5, ir 2 of 2,
+        crossings 7 of 7, grid, placement, macros, parasitics, corners, sdc, constrained, exceptions, structure
+   PASS lvs 13 of 13, rtl 6 of 6; power 67.157 mW at typical on the workload
+   error goals: the three bench figures were not measured in this run (bench ran in the functional run)
+   open record: run 2's figures, as before
+   SIGNOFF FAIL iprx (not signed off): 18 passed; failed: slack, clocks, goals; open: antenna, record
+   drc: not finished when this was written
+
+The worst setup path runs through twelve fanout buffers of one and two
+drives (``fanout10179`` to ``fanout4404``) on 64 to 214 fF, 0.5 to 0.86 ns
+each, to a bank 5 pin register beside the spot where the round's first
+route had left violations. The round's own view had it within +0.028 ns,
+and the flow's final report, on the same extraction without sign-off's
+1.12 capacitance factor at slow, -0.03 ns. Why the path is 0.8 ns slower
+at sign-off than in the round's view has not been analysed in full; the
+nets of the path carry 5 to 11% more extracted capacitance after the round
+than before it (for example ``net7254`` of ``fanout7256``, 0.154 to
+0.168 pF unscaled), and one of them gained a long-wire buffer
+(``wire19562``).
+
+The hold misses are new: run I after three rounds met hold. The slow one
+is captured behind ``clkslew_1_10``, a clock-pin slew buffer of this round,
+which delays the capture clock by 0.24 ns.
+
+With the pending rows of this record's commit (the shift setup and
+clock-pin slew rows removed, a hold row added, the antenna and func setup
+rows updated), ``--only slack,clocks,antenna --out
+build/signoff/iprx_j_pending`` gives slack and antenna open, not failed.
+
+Own checks on the same database: ``make -o repair final-check`` passes
+(utilization 52.3% of the core less macros, aspect 1.533, 8 chains hold
+all 10,287 scan registers); ``make scan-shift`` passes 8 of 8; ``make -o
+repair clock-check-final`` fails on core_clk skew only, 1.318 ns (sdi_clk
+0.258 ns, ring_clk 0.192 ns).
+
+What a second round would do
+----------------------------
+
+``make repair-study STUDY_ROUND=2`` on run J after round 1 (repair script
+of this record's commit, 5 threads). Its view before repair equals
+sign-off's setup figure to the picosecond (-0.821 ns, -3.804 ns, 19
+endpoints), so the round starts from what sign-off sees:
+
+.. code-block:: text
+
+   rebuffer chains before repair: 220 rebuffer cells; runs of two or more by depth (depth, runs): 2 45 4 1 7 1
+   rebuffer chains before repair: removed 11 cells of runs 3 or more deep; 2 nets joined
+   eco repair: clock-pin slew over 0.160 ns at 0 sinks
+   repair_design: 122 buffers in 99 nets; setup: 12 buffers; hold: 33 buffers
+   after repair round 2, before routing   core_clk -0.232 ns, -0.431 ns, 5 endpoints; hold +0.051 ns
+   792 nets changed
+
+Round 2 has not run: with the round taking about two hours and sign-off
+about two more, it did not fit before this record was written.

@@ -13,7 +13,7 @@ and scripts on the routed database (`doc/eco.rst`).
 
 ![iprx after routing](doc/layout_routed.png)
 
-Run I after repair round 3 (`build/run_i`): nine 2048x64 banks in three tiers with 140 um
+Run J after repair round 1 (`build/flow`): nine 2048x64 banks in three tiers with 140 um
 column gaps, channel A across the middle with its Metal5 wiring, the
 sequence map and descriptor macros in the west strip, the SDI FIFO and
 arrival log in the east strip (`make route-picture`). Run E's global route
@@ -25,7 +25,35 @@ maps are `runs/congestion_metal4.png` and `runs/congestion_metal5.png`.
 f24c7fb) and so is the outline: core 3,384.96 x 2,207.52 um, die 3,405.12 x
 2,230.20 um (7.594 mm2, aspect 1.533).
 
-The base column comes from run I (`runs/route_i.rst`): the whole flow
+Run J (`runs/route_j.rst`, commit d64c5e2) is the newest database. The
+machine that held run I was replaced and the build folder was empty, so
+the flow was rebuilt from committed files; up to the routed database it
+repeats run I exactly. Then one repair round ran with the repair stage of
+commit d64c5e2, which bounds every net's slew at 1.0 ns for the round's
+own repair (so that single-drive gates on long nets get buffers) and
+first removes runs of rebuffer cells three or more deep. Its view before
+routing met setup (+0.028 ns); its routed database, judged by sign-off in
+part (`signoff run signoff/iprx.toml -j 10 --only gatesim,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals,record
+--out build/signoff/iprx_j`, with the pending rows of commit 22d92af),
+misses func setup by 0.821 ns on 19 endpoints and hold by 0.095 ns at slow
+(3 endpoints) and 0.017 ns at fast (2), all on scan data pins; shift setup,
+slew, capacitance, fanout and clock-pin slew are met, 19 nets break the
+antenna rule, and routing, gate simulation, equivalence, power and IR
+pass. Its summary: `SIGNOFF FAIL iprx (not signed off): 18 passed;
+failed: slack, clocks, goals; open: antenna, record`. `clocks` failed only
+on the stale clock-pin slew row, and `goals` only because its three bench
+figures are measured by `bench`, which ran in the functional run below
+(2,038 cycles, 0 stalls, 0 underruns); with the pending rows of this
+commit, `--only slack,clocks,antenna --out build/signoff/iprx_j_pending`
+gives slack and antenna open and clocks passed. LVS is clean (13 of 13).
+DRC (`--only drc --out build/signoff/iprx_j_drc`) had not finished when
+this was written. Sign-off's functional checks ran
+on the same build (`--only lock,design,bench,coverage,mutants,size --out
+build/signoff/iprx_j_function`): 6 of 6 pass. `make repair` runs three
+rounds; rounds 2 and 3 have not run on run J, and neither ECO has.
+
+The run I column (`runs/route_i.rst`) is the last whole sign-off; its
+databases went with the replaced machine. Run I is the whole flow
 rebuilt from an empty build folder, synthesis to routing as in commit
 ee84439, then three rounds of the repair stage: round 1 with the script of
 commit 0029a21, round 2 with that of commit 3915e04 (its diodes in a
@@ -61,64 +89,73 @@ its own; `record` has no ECO rows. ECO 2 misses its cell limit (333 of 300).
 Neither ECO has been applied to the base after round 3, and their views on
 the round-2 base were not written.
 
-| target | limit | base (run I, three repair rounds) | ECO 1 (on run I after two rounds) | ECO 2 (on run I after two rounds) |
-|---|---|---|---|---|
-| rebuild of one lost packet by one context | at most 2,400 cycles | 2,038 (bench `test=workload`) | 2,038 (`make eco1-bench`) | 2,038 (sign-off `bench` with the ECO's design) |
-| input stall cycles, playout underruns | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| bench runs on RTL | all pass | 17 of 17 items (sign-off `bench`) | 17 of 17 items (sign-off `bench` with the ECO's design) | 17 of 17 items (sign-off `bench` with the ECO's design) |
-| bench on both netlists | all pass | gatesim 24 of 24 | gatesim 24 of 24 | gatesim 24 of 24 |
-| mutants caught (all / control) | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%); survivors 6 and 16 (all) and 111 (control); 16 and 111 proved by `make proofs` (sign-off `mutants` passes) | 28 of 30 / 19 of 20, the base's survivors (`make eco1-mutants` at commit a4f0f53; the ECO's RTL has not changed since) | 28 of 30 / 19 of 20, the base's survivors (`make eco2-mutants` at commit a4f0f53) |
-| line and branch coverage | 90% | passed, 3 of 3 items | passed, 3 of 3 items | passed, 3 of 3 items |
-| equivalence to the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 |
-| cells added or moved by the ECO | at most 300 | - | 17 of 300: 12 added (the patch's 4, 6 diodes, 2 repair buffers), 1 removed, 5 resized (own count); `frozen` 7 of 7 with `fanout*` excepted | **333 of 300**: 326 added (the patch's 266 with 28 flops; 29 fanout, 10 long-wire and 4 setup buffers; 17 diodes), 74 removed, 7 resized (own count); `frozen` 7 of 7 with its except list |
-| clock-domain crossings | listed schemes | 7 of 7 | 7 of 7 | 7 of 7 |
-| utilization, aspect | 48% at RTL freeze, 1.35 to 1.65 | 50.6% final, aspect 1.533 (own check, `make final-check`) | not measured | not measured |
-| global-route overflow | 0 | 0 | - | - |
-| routing | no violation, open or short | no marker and no short (sign-off `routing` 6 of 6); router 0 after each detailed route | no marker and no short (`routing` 6 of 6) | no marker and no short (`routing` 6 of 6); its repair round's routes 0 |
-| setup, slow corner | WNS 0 | func -0.471 ns (111 endpoints, 14.2 ns; worst in the one-cycle merge loop, `loop_seq[1]` to `claim_slot[3]`), shift -0.260 ns (8, the core reset's fanout tree to clock gate enables) | func -0.939 ns (322 endpoints, 85.1 ns; the round-2 base's worst path), shift -0.240 ns (5, the base's) | func -0.934 ns (320 endpoints, 84.2 ns; the round-2 base's worst path), shift -0.431 ns (2, ring node address to `u_registers.reg_rdata[11]` through the patch's read mux) |
-| hold, every corner | WNS 0 | met at every corner (worst +0.022 ns) | met at every corner (worst +0.050 ns) | met at every corner (worst +0.048 ns) |
-| clock-pin slew at typical | 150 ps | **150.54 ps on 2 pins** (sinks that round 3's clock split put behind a second buffer; `clocks` 20 of 22) | met (`clocks` 22 of 22) | met (`clocks` 22 of 22) |
-| register skew at slow | 0.5 ns (own bound) | core_clk 1.311 ns (3.442 to 4.752 ns), sdi_clk 0.511 ns (own check on the SPEF, `make clock-check-final`) | - | - |
-| slew, capacitance, fanout | Liberty's limits | met (`electrical` failed only on the pending capacitance row, which nothing failed under and which is now removed) | the round-2 base's capacitance pin (309.9 fF) | the round-2 base's capacitance pin (310 fF) |
-| antennas | none | 3 nets (worst ratio 412.17 against 200, Metal2 at a bank's data pin register); 5 after round 2, 33 after round 1 | 3 nets: two of the round-2 base's 5 and one more (`path_data[127]`, ratio 304.95) | 2 nets: one of the round-2 base's (ratio 287.35) and one of the patch's (`_eco2_g139_/B`, ratio 382.62 on Metal3) |
-| DRC and LVS | clean | DRC: no marker from the kit's deck (6,485 s; density not checked); LVS clean (13 of 13) | DRC: no marker (5,338 s; density not checked); LVS clean (13 of 13) | DRC: no marker (7,159 s; density not checked); LVS clean (13 of 13) |
-| static IR drop | 3% per rail | passed (`ir` 2 of 2, fed at the TopMetal2 pins) | passed (`ir` 2 of 2) | passed (`ir` 2 of 2) |
-| power on the workload | reported | 66.9 mW (typical, the workload's activity) | 66.8 mW | 67.0 mW |
-| scan shift through every chain | all 8 | 8 of 8, 10,287 registers (own check) | 8 of 8 (own check on its final database) | 8 of 8, 10,315 registers (own check on its final database) |
-| four-state reset check | all control outputs known | RTL and synthesized netlist (own check; the synthesized netlist is the one of the earlier run, unchanged by the repair rounds) | not run | not run on this database (its final netlist on run I after one round passed) |
+| target | limit | run J, one repair round (commit d64c5e2) | run I, three repair rounds (last whole sign-off) | ECO 1 (on run I after two rounds) | ECO 2 (on run I after two rounds) |
+|---|---| --- |---|---|---|
+| rebuild of one lost packet by one context | at most 2,400 cycles | 2,038 (sign-off `bench`, same RTL) | 2,038 (bench `test=workload`) | 2,038 (`make eco1-bench`) | 2,038 (sign-off `bench` with the ECO's design) |
+| input stall cycles, playout underruns | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| bench runs on RTL | all pass | 17 of 17 items (sign-off `bench`) | 17 of 17 items (sign-off `bench`) | 17 of 17 items (sign-off `bench` with the ECO's design) | 17 of 17 items (sign-off `bench` with the ECO's design) |
+| bench on both netlists | all pass | gatesim 24 of 24 | gatesim 24 of 24 | gatesim 24 of 24 | gatesim 24 of 24 |
+| mutants caught (all / control) | 85% / 70% | 28 of 30 / 19 of 20, survivors 6, 16 and 111 (sign-off `mutants` passes) | 28 of 30 (93.3%) / 19 of 20 (95%); survivors 6 and 16 (all) and 111 (control); 16 and 111 proved by `make proofs` (sign-off `mutants` passes) | 28 of 30 / 19 of 20, the base's survivors (`make eco1-mutants` at commit a4f0f53; the ECO's RTL has not changed since) | 28 of 30 / 19 of 20, the base's survivors (`make eco2-mutants` at commit a4f0f53) |
+| line and branch coverage | 90% | passed, 3 of 3 items | passed, 3 of 3 items | passed, 3 of 3 items | passed, 3 of 3 items |
+| equivalence to the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 |
+| cells added or moved by the ECO | at most 300 | - | - | 17 of 300: 12 added (the patch's 4, 6 diodes, 2 repair buffers), 1 removed, 5 resized (own count); `frozen` 7 of 7 with `fanout*` excepted | **333 of 300**: 326 added (the patch's 266 with 28 flops; 29 fanout, 10 long-wire and 4 setup buffers; 17 diodes), 74 removed, 7 resized (own count); `frozen` 7 of 7 with its except list |
+| clock-domain crossings | listed schemes | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 |
+| utilization, aspect | 48% at RTL freeze, 1.35 to 1.65 | 52.3% final, aspect 1.533 (`make final-check`) | 50.6% final, aspect 1.533 (own check, `make final-check`) | not measured | not measured |
+| global-route overflow | 0 | 0 | 0 | - | - |
+| routing | no violation, open or short | no marker and no short (`routing` 6 of 6); router 0 after the antenna session (33 left by the round's first route) | no marker and no short (sign-off `routing` 6 of 6); router 0 after each detailed route | no marker and no short (`routing` 6 of 6) | no marker and no short (`routing` 6 of 6); its repair round's routes 0 |
+| setup, slow corner | WNS 0 | **func -0.821 ns** (19 endpoints, 3.80 ns; path 1's FIFO head to bank 5's `pin_row[6]` through twelve fanout buffers of one and two drives); shift met | func -0.471 ns (111 endpoints, 14.2 ns; worst in the one-cycle merge loop, `loop_seq[1]` to `claim_slot[3]`), shift -0.260 ns (8, the core reset's fanout tree to clock gate enables) | func -0.939 ns (322 endpoints, 85.1 ns; the round-2 base's worst path), shift -0.240 ns (5, the base's) | func -0.934 ns (320 endpoints, 84.2 ns; the round-2 base's worst path), shift -0.431 ns (2, ring node address to `u_registers.reg_rdata[11]` through the patch's read mux) |
+| hold, every corner | WNS 0 | **-0.095 ns at slow** (3 endpoints, behind a clock-pin slew buffer) and **-0.017 ns at fast** (2), scan data pins, both modes | met at every corner (worst +0.022 ns) | met at every corner (worst +0.050 ns) | met at every corner (worst +0.048 ns) |
+| clock-pin slew at typical | 150 ps | met (`clocks` failed only on the stale pending row, now removed) | **150.54 ps on 2 pins** (sinks that round 3's clock split put behind a second buffer; `clocks` 20 of 22) | met (`clocks` 22 of 22) | met (`clocks` 22 of 22) |
+| register skew at slow | 0.5 ns (own bound) | core_clk 1.318 ns, sdi_clk 0.258 ns (`make clock-check-final`) | core_clk 1.311 ns (3.442 to 4.752 ns), sdi_clk 0.511 ns (own check on the SPEF, `make clock-check-final`) | - | - |
+| slew, capacitance, fanout | Liberty's limits | met (`electrical` 19 of 19) | met (`electrical` failed only on the pending capacitance row, which nothing failed under and which is now removed) | the round-2 base's capacitance pin (309.9 fF) | the round-2 base's capacitance pin (310 fF) |
+| antennas | none | **19 nets** (worst ratio 543.08, `u_merge.skew_stage_valid[1]`) | 3 nets (worst ratio 412.17 against 200, Metal2 at a bank's data pin register); 5 after round 2, 33 after round 1 | 3 nets: two of the round-2 base's 5 and one more (`path_data[127]`, ratio 304.95) | 2 nets: one of the round-2 base's (ratio 287.35) and one of the patch's (`_eco2_g139_/B`, ratio 382.62 on Metal3) |
+| DRC and LVS | clean | DRC not finished; LVS clean (13 of 13) | DRC: no marker from the kit's deck (6,485 s; density not checked); LVS clean (13 of 13) | DRC: no marker (5,338 s; density not checked); LVS clean (13 of 13) | DRC: no marker (7,159 s; density not checked); LVS clean (13 of 13) |
+| static IR drop | 3% per rail | passed (`ir` 2 of 2) | passed (`ir` 2 of 2, fed at the TopMetal2 pins) | passed (`ir` 2 of 2) | passed (`ir` 2 of 2) |
+| power on the workload | reported | 67.2 mW (typical, the workload's activity) | 66.9 mW (typical, the workload's activity) | 66.8 mW | 67.0 mW |
+| scan shift through every chain | all 8 | 8 of 8, 10,287 registers (own check) | 8 of 8, 10,287 registers (own check) | 8 of 8 (own check on its final database) | 8 of 8, 10,315 registers (own check on its final database) |
+| four-state reset check | all control outputs known | not run again (RTL unchanged; the synthesized netlist is run I's, which the rebuilt flow repeats) | RTL and synthesized netlist (own check; the synthesized netlist is the one of the earlier run, unchanged by the repair rounds) | not run | not run on this database (its final netlist on run I after one round passed) |
 
 ## Open items
 
-- Setup after three repair rounds: func -0.471 ns (111 endpoints; worst in
-  the one-cycle merge loop), shift -0.260 ns (8, the core reset's fanout
-  tree of single-drive buffers to clock gate enables). Round 3 timed the
-  nets it changed with calibrated estimates and routed better than its own
-  view (-0.729 ns before routing). Buffer sizing by load (commit 9cf1adb)
-  took the same round's view to -0.205 ns but its routed database to
-  -1.314 ns at sign-off (run I4, `runs/route_i.rst`), on a path through
-  about fifty single-drive buffers, 33 of them added by the round; not
-  analysed, and sizing is
-  off by default. `make repair` from a clean build runs rounds 1 and 2 with
-  today's script, not with the older scripts of run I's first two rounds.
-- Antennas: 3 nets after round 3 (the same bank data pin net3778 at 412.17
-  since round 2). Each round places diodes once.
-- Clock: core_clk register skew 1.311 ns against our bound of 0.5 ns (the
-  tree builder moves branch points off the banks into the strips; four
-  attempts did not close it), sdi_clk skew 0.511 ns and 2 clock pins at
-  150.54 ps, both from the repair stage's clock-pin slew split, which put
-  the same four sdi_clk sinks behind a second buffer in round 3.
+- Setup: run J after one round of the new repair stage misses func setup
+  by 0.821 ns (19 endpoints, 3.80 ns) on a path through twelve fanout
+  buffers of one and two drives on 64 to 214 fF, from path 1's FIFO head to
+  bank 5's `pin_row[6]`. The round's own view was +0.028 ns and the flow's
+  final report (unscaled extraction) -0.03 ns, so the round timed that path
+  about 0.8 ns light against sign-off; not analysed. Rounds 2 and 3 have
+  not run on run J. Run I after three rounds of the older stage: -0.471 ns.
+  Buffer sizing by load (run I4, -1.314 ns at sign-off) stays off.
+- Hold: run J after one round misses 0.095 ns at slow (3 endpoints, whose
+  clock comes through one of the round's clock-pin slew buffers) and
+  0.017 ns at fast (2), on scan data pins in both modes; the round's hold
+  repair had left +0.050 ns before routing. Run I met hold after three
+  rounds.
+- Antennas: 19 nets on run J after one round (513 diodes placed once, on
+  257 nets); 3 on run I after three rounds. Each round places diodes once.
+- Clock: core_clk register skew 1.318 ns on run J against our bound of
+  0.5 ns (1.311 ns on run I; the tree builder moves branch points off the
+  banks into the strips; four attempts did not close it). sdi_clk is
+  0.258 ns on run J. The repair stage no longer splits a clock net that an
+  earlier round's split buffer drives, which in run I's round 3 had raised
+  sdi_clk's skew to 0.511 ns; no second round has run since.
+- Detailed routing of the repair round: on run J the round's first route
+  left 33 violations after its fifteenth pass, at two spots (beside bank
+  5's pin edge near (2,183, 1,383) um and near (1,355, 1,420) um), and its
+  thirteenth pass ran 25 minutes on one thread; the antenna session's
+  route cleared them.
 - A Tcl script of the flow must not be edited while a session runs it:
   round 3's first session read the changed file after its route and
   stopped (its checkpoint was complete and the round was resumed).
-- The ECOs are on run I after two rounds, not yet on the base after three.
-  ECO 2 misses its cell limit: 333 of 300 (the patch is 266 cells, and its
-  nets needed 43 repair buffers and 17 diodes), its shift setup misses
-  0.431 ns on its register read mux, and it has one antenna net of its own;
-  ECO 1 has one antenna net of its own. Their views on this base were not
-  written.
+- The ECOs are on run I after two rounds; neither has been applied to run
+  J. ECO 2 misses its cell limit there: 333 of 300 (the patch is 266
+  cells, and its nets needed 43 repair buffers and 17 diodes), its shift
+  setup misses 0.431 ns on its register read mux, and it has one antenna
+  net of its own; ECO 1 has one antenna net of its own. An ECO's repair
+  round keeps Liberty's slew limits and removes no rebuffer runs (commit
+  of this record), so that it adds no cells beyond its patch's needs.
 - Views: `make views` last wrote run I's after round 1, and `make
   eco1-views` and `make eco2-views` the ECOs on it; none has been written
-  on the base after round 3.
+  on run J.
 - The route after the diodes, which had stalled in one router worker for
   over 90 minutes, runs clean once it runs in a new session on the round's
   routed checkpoint; why the same route in the session of an earlier route
@@ -127,8 +164,9 @@ the round-2 base were not written.
   markers on run I's GDS after round 1, all Ant.b (186 on run E2's), not
   repaired (`runs/route_i.rst`).
 - `make signoff` from a clean checkout has not run as one command: its
-  flow alone takes about five hours (63 minutes to the routed database,
-  60 to 100 minutes per repair round), and sign-off about two.
+  flow alone takes about seven hours (80 minutes to the routed database
+  on run J, about two hours for each of its three repair rounds), and
+  sign-off about two.
 - Mutant 6 (bank 1's read order stuck toward recovery) is caught by `make
   store-check-fail` but not by the sign-off's own mutant runs, which cannot
   reach inside the store.
@@ -137,6 +175,15 @@ the round-2 base were not written.
 
 ## Closed since run D
 
+- Setup repair's own blind spots, in the repair round's view: single-drive
+  gates left on long one-load nets (up to 1.76 ns each on the merge loop)
+  and runs of rebuffer cells up to 22 deep. The round now bounds slew at
+  1.0 ns for its own repair and removes runs three or more deep first:
+  -1.377 ns became +0.028 ns before routing (studies a and k,
+  `runs/route_j.rst`). At sign-off the routed result is not yet closed
+  (open above).
+- Shift setup: met on run J after one round (the pending row is removed).
+- Clock-pin slew at typical: met on run J (the pending row is removed).
 - Capacitance: no pin over the limit on run I after round 3 (309.9 fF on
   one pin after round 2).
 - ECO 2's repair round no longer crashes in the diode repair: the tool's
@@ -222,7 +269,8 @@ the round-2 base were not written.
 | `make place-global` | ORFS flow through global placement and scan stitching (as in CI) |
 | `make place` | ORFS flow through placement with our hooks |
 | `make cts`, `make route`, `make finish` | clock trees, routing, and the final database with its GDS |
-| `make repair` | `IPRX_REPAIR_ROUNDS` (3) rounds, each: repair on the routed database with the last extraction scaled to sign-off's slow and fast corners, changed nets estimated with wire RC calibrated on that extraction, signal buffers on failing paths sized for their load, incremental global and detailed routing, antenna rounds, fill, final report and GDS again |
+| `make repair` | `IPRX_REPAIR_ROUNDS` (3) rounds, each: runs of rebuffer cells three or more deep removed, repair on the routed database with the last extraction scaled to sign-off's slow and fast corners and every net's slew bounded at 1.0 ns for the round's own repair, changed nets estimated with wire RC calibrated on that extraction, incremental global and detailed routing, antenna rounds, fill, final report and GDS again (buffer sizing by load is there, off) |
+| `make repair-study` | one repair round on a copy of the final database, stopped before routing, in `build/repair_study` (`STUDY_WORK`); settings on the command line |
 | `make views`, `make eco1-views`, `make eco2-views` | hand-off views of each revision's database: Liberty at slow, typical and fast (one session each), abstract LEF, GDS, netlist, SPEF, SDC, the final report and sign-off's timing and IR reports, in `build/flow/views`, `build/eco1/views` and `build/eco2/views` |
 | `make antenna-strict` | the kit's antenna deck without its higher-metal driver credit, on the final GDS |
 | `make route-congestion-map`, `make route-crossings` | Metal4 and Metal5 usage maps of the global route, and the nets between channels by unit and bus |
