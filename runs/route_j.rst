@@ -226,7 +226,7 @@ its own (``--only drc --out build/signoff/iprx_j_drc``):
    error goals: the three bench figures were not measured in this run (bench ran in the functional run)
    open record: run 2's figures, as before
    SIGNOFF FAIL iprx (not signed off): 18 passed; failed: slack, clocks, goals; open: antenna, record
-   drc: not finished when this was written
+   PASS drc 3 of 3 (run on its own, 2,737 s; the kit's deck; density not checked)
 
 The worst setup path runs through twelve fanout buffers of one and two
 drives (``fanout10179`` to ``fanout4404``) on 64 to 214 fF, 0.5 to 0.86 ns
@@ -271,6 +271,13 @@ endpoints), so the round starts from what sign-off sees:
    repair_design: 122 buffers in 99 nets; setup: 12 buffers; hold: 33 buffers
    after repair round 2, before routing   core_clk -0.232 ns, -0.431 ns, 5 endpoints; hold +0.051 ns
    792 nets changed
+
+The five endpoints left in that view are ``u_clock_recovery.delta_stamp``
+bits 27 to 31 (worst -0.232 ns), from the configuration register
+``u_registers.cfg_cr_path`` through the subtraction's ripple carry, about
+forty nand2 and nand3 cells (about 5 ns at slow; the same chain was second
+worst in study a, -1.204 ns). Setup repair sizes and buffers; it does not
+restructure a carry chain.
 
 Round 2 has not run: with the round taking about two hours and sign-off
 about two more, it did not fit before this record was written.

@@ -44,12 +44,15 @@ failed: slack, clocks, goals; open: antenna, record`. `clocks` failed only
 on the stale clock-pin slew row, and `goals` only because its three bench
 figures are measured by `bench`, which ran in the functional run below
 (2,038 cycles, 0 stalls, 0 underruns); with the pending rows of this
-commit, `--only slack,clocks,antenna --out build/signoff/iprx_j_pending`
+commit 5bc39fc, `--only slack,clocks,antenna --out build/signoff/iprx_j_pending`
 gives slack and antenna open and clocks passed. LVS is clean (13 of 13).
-DRC (`--only drc --out build/signoff/iprx_j_drc`) had not finished when
-this was written. Sign-off's functional checks ran
+DRC passes on its own (`--only drc --out build/signoff/iprx_j_drc`: the
+kit's deck, no marker, 2,737 s; density not checked). Sign-off's functional checks ran
 on the same build (`--only lock,design,bench,coverage,mutants,size --out
-build/signoff/iprx_j_function`): 6 of 6 pass. `make repair` runs three
+build/signoff/iprx_j_function`): 6 of 6 pass. The three runs together
+cover every check but `frozen`, `rebuilt`, `levels` and `faults`, which
+run I's whole runs found not applicable; they are not one
+whole sign-off run, and the release needs one. `make repair` runs three
 rounds; rounds 2 and 3 have not run on run J, and neither ECO has.
 
 The run I column (`runs/route_i.rst`) is the last whole sign-off; its
@@ -72,7 +75,7 @@ paths for their load. Its view before routing was -0.205 ns, but sign-off
 fifty single-drive buffers in runs, 33 of them added by the round, not yet
 analysed; shift setup,
 hold, slew and capacitance were met. Sizing is off by default since then,
-and run I4 is not the base of the table.
+and run I4 is not a column of the table.
 
 The ECO columns are on run I after round 2 (ECO 1 at commit 1953624, ECO 2
 finished at commit aff4b97 on the routed checkpoint of its repair round,
@@ -109,7 +112,7 @@ the round-2 base were not written.
 | register skew at slow | 0.5 ns (own bound) | core_clk 1.318 ns, sdi_clk 0.258 ns (`make clock-check-final`) | core_clk 1.311 ns (3.442 to 4.752 ns), sdi_clk 0.511 ns (own check on the SPEF, `make clock-check-final`) | - | - |
 | slew, capacitance, fanout | Liberty's limits | met (`electrical` 19 of 19) | met (`electrical` failed only on the pending capacitance row, which nothing failed under and which is now removed) | the round-2 base's capacitance pin (309.9 fF) | the round-2 base's capacitance pin (310 fF) |
 | antennas | none | **19 nets** (worst ratio 543.08, `u_merge.skew_stage_valid[1]`) | 3 nets (worst ratio 412.17 against 200, Metal2 at a bank's data pin register); 5 after round 2, 33 after round 1 | 3 nets: two of the round-2 base's 5 and one more (`path_data[127]`, ratio 304.95) | 2 nets: one of the round-2 base's (ratio 287.35) and one of the patch's (`_eco2_g139_/B`, ratio 382.62 on Metal3) |
-| DRC and LVS | clean | DRC not finished; LVS clean (13 of 13) | DRC: no marker from the kit's deck (6,485 s; density not checked); LVS clean (13 of 13) | DRC: no marker (5,338 s; density not checked); LVS clean (13 of 13) | DRC: no marker (7,159 s; density not checked); LVS clean (13 of 13) |
+| DRC and LVS | clean | DRC: no marker from the kit's deck (2,737 s; density not checked); LVS clean (13 of 13) | DRC: no marker from the kit's deck (6,485 s; density not checked); LVS clean (13 of 13) | DRC: no marker (5,338 s; density not checked); LVS clean (13 of 13) | DRC: no marker (7,159 s; density not checked); LVS clean (13 of 13) |
 | static IR drop | 3% per rail | passed (`ir` 2 of 2) | passed (`ir` 2 of 2, fed at the TopMetal2 pins) | passed (`ir` 2 of 2) | passed (`ir` 2 of 2) |
 | power on the workload | reported | 67.2 mW (typical, the workload's activity) | 66.9 mW (typical, the workload's activity) | 66.8 mW | 67.0 mW |
 | scan shift through every chain | all 8 | 8 of 8, 10,287 registers (own check) | 8 of 8, 10,287 registers (own check) | 8 of 8 (own check on its final database) | 8 of 8, 10,315 registers (own check on its final database) |
