@@ -281,3 +281,29 @@ restructure a carry chain.
 
 Round 2 has not run: with the round taking about two hours and sign-off
 about two more, it did not fit before this record was written.
+
+ECO 1 on run J after round 1
+----------------------------
+
+``make eco1 ECO_CORES=8`` (repair stage of commit 5bc39fc, whose ECO round
+keeps Liberty's slew limits and removes no rebuffer runs) took 37 minutes,
+synthesis included. Its route passes 133, 20, 25, 0; its repair round
+changed 17 nets (route 256, 36, 26, 0); its antenna session placed 29
+diodes (route 551, 32, 14, 0). Own count: 35 added (the patch's 4 cells,
+``fanout20990`` and ``wire20989``, 29 diodes), 1 removed, 7 resized: 42 of
+300.
+
+``signoff run signoff/iprx_eco1.toml -j 10 --only frozen,equiv,rtl,structure,crossings,slack,antenna,electrical,clocks,routing,lvs,gatesim,bench,parasitics,corners
+--out build/signoff/iprx_j_eco1``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL iprx_eco1 (not signed off): 13 passed; failed: antenna, slack
+   fail setup/func/slow: -0.84861 ns, the base's path (18 endpoints, 3.89 ns)
+   fail hold: -0.097 ns at slow (3), -0.017 ns at fast (2), the base's paths, both modes
+   fail antenna: 3 nets (net3926 289.58 and net20596 260.70 on Metal2 at bank 8's pin registers, net20761 319.15 at fanout10622/A)
+   PASS frozen 7 of 7, equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24, lvs 13 of 13, routing 6 of 6,
+        clocks 22 of 22, electrical 19 of 19, bench 17 of 17, crossings 7 of 7, structure, parasitics, corners
+
+``scripts/scan_shift.sh`` on its final database passes 8 of 8 (10,287
+registers). DRC, power, IR and mutants did not run on it.

@@ -53,7 +53,21 @@ build/signoff/iprx_j_function`): 6 of 6 pass. The three runs together
 cover every check but `frozen`, `rebuilt`, `levels` and `faults`, which
 run I's whole runs found not applicable; they are not one
 whole sign-off run, and the release needs one. `make repair` runs three
-rounds; rounds 2 and 3 have not run on run J, and neither ECO has.
+rounds; rounds 2 and 3 have not run on run J.
+
+ECO 1 on run J after one round (`make eco1 ECO_CORES=8`, repair stage of
+commit 5bc39fc, which keeps Liberty's slew limits in an ECO's round): 42 of
+300 cells (35 added: the patch's 4, 2 repair buffers and 29 diodes; 1
+removed; 7 resized; own count). Its sign-off in part (`signoff run
+signoff/iprx_eco1.toml -j 10 --only frozen,equiv,rtl,structure,crossings,slack,antenna,electrical,clocks,routing,lvs,gatesim,bench,parasitics,corners
+--out build/signoff/iprx_j_eco1`): `SIGNOFF FAIL iprx_eco1 (not signed
+off): 13 passed; failed: antenna, slack`. `frozen` (7 of 7), `equiv`,
+`rtl`, gate simulation, LVS, routing, clocks and electrical pass; setup
+(func -0.849 ns, 18 endpoints) and hold (-0.097 ns at slow, -0.017 ns at
+fast) are the base's paths; 3 nets break the antenna rule (its antenna
+round placed 29 diodes; the base has 19 such nets). Scan shift on its
+database passes 8 of 8. ECO 2 on it was started and had not finished when
+this was written. Neither ECO's DRC, power, IR or mutants ran on run J.
 
 The run I column (`runs/route_i.rst`) is the last whole sign-off; its
 databases went with the replaced machine. Run I is the whole flow
