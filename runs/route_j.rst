@@ -307,3 +307,7 @@ diodes (route 551, 32, 14, 0). Own count: 35 added (the patch's 4 cells,
 
 ``scripts/scan_shift.sh`` on its final database passes 8 of 8 (10,287
 registers). DRC, power, IR and mutants did not run on it.
+
+``make eco2 ECO_CORES=4`` on ECO 1's database was started after it and
+stopped by hand in its first route (6,358 and 2,258 violations after two
+passes), since it could not finish within the session.

@@ -66,8 +66,9 @@ off): 13 passed; failed: antenna, slack`. `frozen` (7 of 7), `equiv`,
 (func -0.849 ns, 18 endpoints) and hold (-0.097 ns at slow, -0.017 ns at
 fast) are the base's paths; 3 nets break the antenna rule (its antenna
 round placed 29 diodes; the base has 19 such nets). Scan shift on its
-database passes 8 of 8. ECO 2 on it was started and had not finished when
-this was written. Neither ECO's DRC, power, IR or mutants ran on run J.
+database passes 8 of 8. ECO 2 on it was started and stopped in its first
+route (6,358 and 2,258 violations after two passes at 4 threads), since it
+could not finish within the session; it has not run on run J. Neither ECO's DRC, power, IR or mutants ran on run J.
 
 The run I column (`runs/route_i.rst`) is the last whole sign-off; its
 databases went with the replaced machine. Run I is the whole flow
@@ -210,7 +211,7 @@ the round-2 base were not written.
   the repair buffers that their rounds changed excepted by name.
 - LVS: run I's own GDS and database compare clean (sign-off `lvs`).
 - Clock-pin slew at typical (met after rounds 1 and 2; 2 pins 0.54 ps over
-  after round 3, open above): met on run I, whose repair round gives the
+  after round 3 of run I; met on run J): met on run I, whose repair round gives the
   slow sinks of a clock net a buffer at their centre (was 262 ps on 23 pins
   in run E3, 313 ps on 25 pins on run H before repair).
 - Routing on the repaired database: no marker and no short on run I after
