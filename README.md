@@ -43,7 +43,7 @@ pass. Its summary: `SIGNOFF FAIL iprx (not signed off): 18 passed;
 failed: slack, clocks, goals; open: antenna, record`. `clocks` failed only
 on the stale clock-pin slew row, and `goals` only because its three bench
 figures are measured by `bench`, which ran in the functional run below
-(2,038 cycles, 0 stalls, 0 underruns); with the pending rows of this
+(2,038 cycles, 0 stalls, 0 underruns); with the pending rows of
 commit 5bc39fc, `--only slack,clocks,antenna --out build/signoff/iprx_j_pending`
 gives slack and antenna open and clocks passed. LVS is clean (13 of 13).
 DRC passes on its own (`--only drc --out build/signoff/iprx_j_drc`: the
@@ -68,7 +68,7 @@ fast) are the base's paths; 3 nets break the antenna rule (its antenna
 round placed 29 diodes; the base has 19 such nets). Scan shift on its
 database passes 8 of 8. ECO 2 on it was started and stopped in its first
 route (6,358 and 2,258 violations after two passes at 4 threads), since it
-could not finish within the session; it has not run on run J. Neither ECO's DRC, power, IR or mutants ran on run J.
+could not finish within the session; it has not run on run J. ECO 1's DRC, power, IR and mutants did not run on run J.
 
 The run I column (`runs/route_i.rst`) is the last whole sign-off; its
 databases went with the replaced machine. Run I is the whole flow
