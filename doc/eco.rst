@@ -144,7 +144,18 @@ The patch is found in these steps:
 - Rectification looks for a database net whose loads, moved to one new gate
   of the net and an existing net (or to a copy of a new ECO function),
   make every end point behind it right on all patterns. The best such net is
-  taken, and the search runs again until nothing is gained.
+  taken, and the search runs again until nothing is gained. In the first
+  stage only a net that mends two or more end points is taken.
+- An end point that is still wrong keeps its start net behind one new gate
+  (a select): where an ECO net is set, the pin reads another ECO net or a
+  constant (``mux2_1``, or ``or2``, ``and2``, ``nand2b``, ``nor2b``), and
+  elsewhere the start net. Each candidate is proved with z3 and is taken
+  only when it costs fewer gates than a copy of the end point's cone. A
+  refuted candidate's counterexample goes into the signatures. A read mux
+  that gains an address takes its decode and the new register this way:
+  the address 0x030 is set in about one random pattern of 4,096, so single
+  net fixes that were right only on the patterns had copied up to 48
+  gates of the restructured ECO mux for each read data bit.
 - What is left is copied from the ECO netlist, cone by cone, with existing
   nets as cut points where z3 proves them equal. New registers take the
   scan master, join a clock leaf of registers that share their clock net in

@@ -376,7 +376,7 @@ class Design:
 # Counterexamples from z3 take the lowest bits of every word, so that a
 # difference that random patterns miss shows in the signatures.
 COUNTEREXAMPLES = []
-COUNTEREXAMPLE_LIMIT = 64
+COUNTEREXAMPLE_LIMIT = 256
 RANDOM_WORDS = {}
 
 
@@ -562,21 +562,36 @@ class Prover:
             self.results.pop(claim, None)
         self.prove(claims, path, timeout_ms, models=True)
 
+    def sides(self, claim):
+        # A select claim: the ECO net equals its select net's choice between
+        # a value net and the start net.
+        if claim[0] == "select":
+            _, eco_net, select, inverted, value, start_net = claim
+            condition = self.symbol("eco", select)
+            if inverted:
+                condition = "(not %s)" % condition
+            right = "(ite %s %s %s)" % (condition, self.symbol("eco", value), self.symbol("start", start_net))
+            return (self.symbol("eco", eco_net), right,
+                    [("eco", eco_net), ("eco", select), ("eco", value), ("start", start_net)])
+        eco_net, start_net, inverted = claim
+        right = self.symbol("start", start_net)
+        if inverted:
+            right = "(not %s)" % right
+        return self.symbol("eco", eco_net), right, [("eco", eco_net), ("start", start_net)]
+
     def prove(self, claims, path, timeout_ms=None, models=False):
-        # claims: (ECO net, start net, inverted); the answer is True only for
-        # unsat, so a time-out or an unknown is never taken as equal.
+        # claims: (ECO net, start net, inverted) or select claims; the answer
+        # is True only for unsat, so a time-out or an unknown is never taken
+        # as equal.
         pending = [claim for claim in dict.fromkeys(claims) if claim not in self.results]
         if not pending:
             return
         queries = []
-        for eco_net, start_net, inverted in pending:
-            left = self.symbol("eco", eco_net)
-            right = self.symbol("start", start_net)
-            if inverted:
-                right = "(not %s)" % right
+        for claim in pending:
+            left, right, cones = self.sides(claim)
             values = ""
             if models:
-                names = sorted(self.cone_cuts("eco", eco_net) | self.cone_cuts("start", start_net))
+                names = sorted(set().union(*(self.cone_cuts(label, net) for label, net in cones)))
                 values = "(get-value (%s))\n" % " ".join(names) if names else ""
             queries.append("(push)\n(assert (not (= %s %s)))\n(check-sat)\n%s(pop)" % (left, right, values))
         # The claims are shared among a few z3 processes, each with all the
@@ -921,7 +936,7 @@ def fan_in(design, nets):
     return seen
 
 
-def rectify(start, eco, targets, changed_keys, prefix, rounds, candidates_per_round):
+def rectify(start, eco, targets, changed_keys, prefix, rounds, candidates_per_round, least=1):
     # targets: end point key to the ECO signature; changed_keys: those that
     # the start database misses.
     cells_added = []
@@ -1050,7 +1065,7 @@ def rectify(start, eco, targets, changed_keys, prefix, rounds, candidates_per_ro
                     found = (cheapest[1], ("eco", cheapest[2]), cheapest[3])
             if found:
                 best = (score, net, found)
-        if best is None:
+        if best is None or best[0] < least:
             break
         score, net, (kind, other, form) = best
         if isinstance(other, tuple):
@@ -1083,6 +1098,213 @@ def rectify(start, eco, targets, changed_keys, prefix, rounds, candidates_per_ro
         changed_keys = {key: net_ for key, net_ in changed_keys.items()
                         if any(start.value(end_net) != targets[key] for end_net in ends_of.get(key, []))}
     return cells_added, connect, disconnect, old_nets
+
+
+# SELECTS
+# An end point that no shared net mends keeps its start net behind one new
+# gate: where an ECO net (the select) is set, the pin reads another ECO net
+# or a constant, elsewhere the start net. A read mux that gains an address
+# takes its decode and the new register this way, where a copy of its ECO
+# cone would take the whole restructured mux.
+SELECT_FORMS = {
+    ("$const1", False): ("sg13g2_or2_1", "B", "A", "X"),
+    ("$const1", True): ("sg13g2_nand2b_1", "B", "A_N", "Y"),
+    ("$const0", False): ("sg13g2_nor2b_1", "A", "B_N", "Y"),
+    ("$const0", True): ("sg13g2_and2_1", "B", "A", "X"),
+}
+SELECT_CANDIDATES = 6
+SELECT_VALUES = 2
+SELECT_ROUNDS = 12
+
+
+def refresh_values(start, eco):
+    # Stand-ins hold their ECO words, which new patterns change too.
+    eco.values = {}
+    start.values = {}
+    for net, (eco_net, _) in start.stand_ins.items():
+        start.stand_ins[net] = (eco_net, eco.value(eco_net))
+
+
+def eco_copy(eco, net, table, free, limit=48):
+    # ECO nets that realizing a net would copy; a complement of a start
+    # database net costs its inverter.
+    seen = set()
+    stack = [net]
+    copied = []
+    while stack and len(copied) <= limit:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        word = eco.value(current)
+        if word in free or word in table or word in (0, MASK):
+            continue
+        if word ^ MASK in table:
+            copied.append(current)
+            continue
+        source = eco.driver.get(current)
+        if source is None or source[0] == "port" or eco.kind(source[0]) != "logic":
+            continue
+        master, pins = eco.netlist.instances[source[0]]
+        cell = eco.cells[master]
+        if not (len(cell.inputs) == 1 and getattr(cell.functions[source[1]], "text", None) == cell.inputs[0]):
+            copied.append(current)
+        stack.extend(pins[p] for p in cell.inputs if p in pins)
+    return copied
+
+
+def select_options(start, eco, eco_net, start_net, values, mates, refuted, bound):
+    # Few patterns set a decode, and many values agree on them; a value that
+    # shares a gate with the select in the ECO netlist is tried first.
+    target = eco.value(eco_net)
+    difference = target ^ start.value(start_net)
+    options = []
+    for cost, select, word in values:
+        if cost + 1 >= bound:
+            break
+        for inverted in (False, True):
+            care = word ^ MASK if inverted else word
+            if difference & ~care & MASK:
+                continue
+            picks = []
+            if target & care == 0:
+                picks.append((0, "$const0"))
+            if target & care == care:
+                picks.append((0, "$const1"))
+            near = mates.get(word, set())
+            constants = len(picks)
+            for value_cost, value, value_word in sorted(values, key=lambda entry: (entry[2] not in near, entry)):
+                if cost + value_cost + 1 >= bound or len(picks) - constants >= SELECT_VALUES:
+                    continue
+                claim = ("select", eco_net, select, inverted, value, start_net)
+                if (value_word ^ target) & care == 0 and claim not in refuted:
+                    picks.append((value_cost, value))
+            for value_cost, value in picks:
+                claim = ("select", eco_net, select, inverted, value, start_net)
+                if claim not in refuted:
+                    options.append((cost + value_cost + 1, bin(care).count("1"), claim))
+        options.sort()
+        if len(options) >= SELECT_CANDIDATES:
+            bound = min(bound, options[SELECT_CANDIDATES - 1][0] + 1)
+    return options[:SELECT_CANDIDATES]
+
+
+def mend_by_selects(start, eco, changed, prefix, arguments, label):
+    # A refuted candidate's counterexample goes into the next round's
+    # patterns. A site settles when its cheapest candidate is proved or no
+    # candidate cheaper than its best proved one is left.
+    sites = {}
+    for key, (eco_net, targets) in sorted(changed.items()):
+        if key[0] == "port":
+            continue
+        for target in targets:
+            start_net = start.netlist.instances[target][1].get(key[1])
+            if start_net is not None and start.value(start_net) != eco.value(eco_net):
+                sites.setdefault((eco_net, start_net), []).append((target, key[1]))
+    best = {}
+    chosen = {}
+    free = set()
+    refuted = set()
+    table = index_signatures(start)
+
+    def mark(claim):
+        for net in (claim[2], claim[4]):
+            free.update(eco.value(other) for other in eco_copy(eco, net, table, free, 400))
+
+    for round_ in range(SELECT_ROUNDS):
+        open_sites = [site for site in sites if site not in chosen]
+        if not open_sites:
+            break
+
+        # One ECO net for each function, so that sites share a decode
+        pool = {}
+        mates = {}
+        for net in fan_in(eco, [eco_net for eco_net, _ in open_sites]):
+            word = eco.value(net)
+            source = eco.driver.get(net)
+            if source and source[0] != "port" and eco.kind(source[0]) == "logic":
+                master, pins = eco.netlist.instances[source[0]]
+                inputs = {eco.value(pins[p]) for p in eco.cells[master].inputs if p in pins}
+                for input_word in inputs:
+                    for key in (input_word, input_word ^ MASK):
+                        mates.setdefault(key, set()).update(inputs - {input_word})
+            if net.startswith("$const") or word in (0, MASK):
+                continue
+            entry = (len(eco_copy(eco, net, table, free)), net)
+            if word not in pool or entry < pool[word]:
+                pool[word] = entry
+        values = sorted((cost, net, word) for word, (cost, net) in pool.items())
+
+        # Candidates cheaper than a copy of the site's cone
+        options = {}
+        for site in open_sites:
+            bound = len(eco_copy(eco, site[0], table, free, 400))
+            if site in best:
+                bound = min(bound, best[site][0])
+            options[site] = select_options(start, eco, site[0], site[1], values, mates, refuted, bound)
+        claims = [claim for entries in options.values() for _, _, claim in entries]
+        if claims:
+            prover = Prover({"eco": eco, "start": start}, arguments.timeout_ms, arguments.processes)
+            prover.prove(claims, "%s/%s_%d.smt2" % (arguments.work, label, round_),
+                         arguments.endpoint_timeout_ms, models=True)
+            refuted.update(claim for claim in claims if not prover.results[claim])
+        for site, entries in options.items():
+            proved = [entry for entry in entries if prover.results[entry[2]]]
+            if proved and (site not in best or proved[0] < best[site]):
+                best[site] = proved[0]
+            if site in best and (not entries or entries[0] == best[site]):
+                chosen[site] = best[site]
+                mark(chosen[site][2])
+        if claims and prover.counterexamples:
+            refresh_values(start, eco)
+            table = index_signatures(start)
+            free = set()
+            for _, _, claim in chosen.values():
+                mark(claim)
+        if not claims:
+            break
+    for site in best:
+        chosen.setdefault(site, best[site])
+    if sites:
+        print("eco_patch: %d of %d end point sites mended by selects" % (len(chosen), len(sites)))
+
+    # Gates and stand-ins
+    cells_added = []
+    connect = []
+    disconnect = []
+    stand_ins = {}
+
+    def stand_in(net):
+        if net.startswith("$const"):
+            return None
+        if net not in stand_ins:
+            stand_ins[net] = "_%s_ms%d_" % (prefix, len(stand_ins) + 1)
+            start.stand_ins[stand_ins[net]] = (net, eco.value(net))
+        return stand_ins[net]
+
+    for count, (site, (_, _, claim)) in enumerate(sorted(chosen.items()), 1):
+        _, eco_net, select, inverted, value, start_net = claim
+        gate = "_%s_m%d_" % (prefix, count)
+        output = "_%s_mn%d_" % (prefix, count)
+        if value.startswith("$const"):
+            master, select_pin, start_pin, output_pin = SELECT_FORMS[(value, inverted)]
+            pins = {select_pin: stand_in(select), start_pin: start_net, output_pin: output}
+        else:
+            master, output_pin = "sg13g2_mux2_1", "X"
+            pins = {"S": stand_in(select), "A0": stand_in(value) if inverted else start_net,
+                    "A1": start_net if inverted else stand_in(value), "X": output}
+        add_instance(start, gate, master, pins)
+        start.netlist.places[gate] = start.netlist.places.get(sites[site][0][0])
+        cells_added.append((gate, master, output))
+        connect += [(gate, pin, net) for pin, net in pins.items()]
+        for name, pin in sites[site]:
+            disconnect.append((name, pin))
+            connect.append((name, pin, output))
+            move_load(start, name, pin, output)
+        print("eco_patch: mended %s/%s with %s on %s%s" % (canonical(sites[site][0][0]), sites[site][0][1], master,
+                                                        "~" if inverted else "", select))
+    start.values = {}
+    return cells_added, connect, disconnect, []
 
 
 def endpoint_nets(design):
@@ -1407,16 +1629,20 @@ def main():
     # A stage after which z3 finds more changed end points than before (a
     # rectification right only on the patterns) is taken back; its
     # counterexamples stay.
+    # In the first stage a net that mends one end point only is left to the
+    # selects, which cost less than its copied cone where a decode mends it.
     refresh = bool(prover.counterexamples)
     for stage in range(4):
         if refresh:
-            eco.values = {}
-            start.values = {}
+            refresh_values(start, eco)
         saved = copy.deepcopy((start.netlist.instances, start.netlist.places, start.driver, start.loads,
                                start.stand_ins))
         targets = {key: eco.value(net) for key, net in eco_points.items()}
         result = rectify(start, eco, targets, {key: entry[0] for key, entry in changed.items() if entry[1]},
-                         "%s_%d" % (arguments.prefix, stage), arguments.rectify_rounds, 120)
+                         "%s_%d" % (arguments.prefix, stage), arguments.rectify_rounds, 120, least=2 if stage == 0 else 1)
+        mended = mend_by_selects(start, eco, changed, "%s_%d" % (arguments.prefix, stage), arguments,
+                                 "selects%d" % stage)
+        result = tuple(part + more for part, more in zip(result, mended))
         if not (result[0] or result[3] or (stage == 0 and outputs)):
             break
         checked = compare(start, eco, eco_points, family_members, arguments, "rectified%d" % stage)
@@ -1430,8 +1656,7 @@ def main():
             total.extend(part)
         changed, prover, by_signature, open_claims = checked
     if refresh:
-        eco.values = {}
-        start.values = {}
+        refresh_values(start, eco)
         by_signature = index_signatures(start)
     print("eco_patch: %d counterexamples in the signatures" % len(COUNTEREXAMPLES))
 
