@@ -56,7 +56,7 @@ finish: route
 # again, in IPRX_REPAIR_ROUNDS rounds. Each round reads the parasitics that
 # the report of the one before extracted, and keeps its start database as
 # 6_final_round<N-1>.odb. A round runs again when the one before it is newer.
-IPRX_REPAIR_ROUNDS ?= 3
+IPRX_REPAIR_ROUNDS ?= 4
 # Each round runs in two sessions: eco_repair.tcl repairs, routes and writes
 # a routed checkpoint; eco_repair_antennas.tcl then places the diodes,
 # routes them and fills. IPRX_REPAIR_RESUME = 1 runs only the second.

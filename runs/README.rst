@@ -313,6 +313,36 @@ placement repair, scan flops and buffers included.
      - 0
      - 0 (sign-off routing)
      - not measured
+   * - run J after round 2
+     - 19:36
+     - 140 / 210 / 106
+     - repair round 2 (view of round 3's study)
+     - -0.229
+     - -0.232
+     - -0.037 (slow)
+     - 0
+     - 0 (router)
+     - not measured
+   * - run J after round 3
+     - 19:36
+     - 140 / 210 / 106
+     - repair round 3; whole sign-off
+     - -0.104
+     - -0.104
+     - -0.035 (fast)
+     - 0
+     - 0 (sign-off routing)
+     - not measured
+   * - run J after round 4
+     - 19:36
+     - 140 / 210 / 106
+     - repair round 4; whole sign-off
+     - met
+     - 0.0
+     - -0.035 (fast)
+     - 0
+     - 0 (sign-off routing)
+     - not measured
 
 In the row "first pass, 3310 um core", timing and area are taken after the
 clock tree and its repair, with propagated clocks and placement parasitics
@@ -335,13 +365,15 @@ cell area. Run E3's row is sign-off's too, with hold met at every corner;
 its area is the flow's final report's standard-cell area, fill included.
 Runs F and G stop after the detailed route: setup is the flow's at global
 route, DRC the router's count after its last pass. Run I's and run J's
-rows are sign-off's, as run E2's.
+rows are sign-off's, as run E2's, with hold at the corner named; the row
+of run J after round 2 is the view of round 3's study, which matches
+sign-off's parasitics, with the router's count.
 
 The runs that decided something have their own record:
 
 - ``route_j.rst``: run J, the flow rebuilt on a new machine, the studies
-  of the repair round (slew bound, rebuffer runs) and its first round with
-  sign-off in part.
+  of the repair round (slew bound, rebuffer runs), its four rounds, the
+  whole sign-off after rounds 3 and 4, and the ECOs on it.
 - ``route_i.rst``: run I, where the slow clock pins come from, the clock
   buffer study, the clock-pin slew split, the whole sign-off after each of
   three repair rounds, the calibrated estimates and buffer sizing (run I4),

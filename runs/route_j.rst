@@ -279,8 +279,139 @@ forty nand2 and nand3 cells (about 5 ns at slow; the same chain was second
 worst in study a, -1.204 ns). Setup repair sizes and buffers; it does not
 restructure a carry chain.
 
-Round 2 has not run: with the round taking about two hours and sign-off
-about two more, it did not fit before this record was written.
+Round 2 ran later on the same database; it is recorded below.
+
+Repair rounds 2 and 3
+---------------------
+
+``make repair IPRX_REPAIR_ROUNDS=2 FLOW_CORES=14`` and then ``make repair
+IPRX_REPAIR_ROUNDS=3 FLOW_CORES=9``, both with the repair script of commit
+d64c5e2 (the base's round has not changed since). Round 2 repeated the
+study above exactly.
+
+.. code-block:: text
+
+   round 2  rebuffer runs removed: 11 cells, 2 nets joined; clock-pin slew split: 0 sinks
+            repair_design: 188 slew and 30 fanout pins; 122 buffers in 99 nets, 139 resized
+            setup: 11 buffers removed, 12 inserted, 43 resized, 6 pin swaps; hold: 33 buffers
+            after repair, before routing   core_clk -0.219 ns (8 endpoints); hold +0.051 ns
+            792 nets changed
+            detailed route 12,359 2,222 1,939 590 409 248 202 158 127 124 57 34 34 1 1
+            antenna session 26 violations, 40 diodes; route 675 49 34 1 1 0
+            73 minutes, 01:53 to 03:06 (5 of them the finish stage's GDS merge, run again)
+   round 3  view of round 2's database (sign-off's parasitics)   core_clk -0.229 ns (2 endpoints); hold -0.037 ns
+            rebuffer runs removed: 4 cells, 1 net joined
+            repair_design: 13 slew, 2 fanout, 1 capacitance pins; 9 buffers, 9 resized
+            setup: 4 buffers removed, 60 inserted, 14 resized, 4 pin swaps; hold: 4 buffers
+            rebuffer chains after setup repair: runs of 31 and 19 cells
+            after repair, before routing   core_clk -0.011 ns (1 endpoint); hold +0.050 ns
+            153 nets changed
+            detailed route 1,399 200 183 11 11 0
+            antenna session 6 violations, 9 diodes; route 220 22 15 0
+            28 minutes, 03:22 to 03:50
+
+Round 2's worst path in its view is the clock recovery subtraction
+(``cfg_cr_path`` to ``delta_stamp[31]``, -0.219 ns). Once routed, bank 5's
+``pin_row[6]`` path from ``u_store.g_path[1].u_fifo.head_valid`` is the
+worst again (-0.229 ns), through single-drive fanout buffers
+(``fanout6429``, ``fanout4407``) on 64 to 168 fF. Round 3's setup repair
+mended it in the view, but its buffering of the subtraction's long select
+net left two runs of 31 and 19 rebuffer cells in series.
+
+Sign-off on run J after round 3
+-------------------------------
+
+One whole run, ``signoff run signoff/iprx.toml -j 12 --out
+build/signoff/iprx`` (54 minutes, pending rows of commit 5bc39fc, whose
+text is still round 1's):
+
+.. code-block:: text
+
+   OPEN  slack     setup/func/slow -0.10411 ns, u_registers.cfg_cr_path to u_clock_recovery.delta_stamp[10], 1 of 23,465 endpoints
+                   hold/func/fast and hold/shift/fast -0.0347 ns, u_merge.u_tables.map_ret_hit[0] to
+                   u_recovery.g_context[0].u_context.aborted_q, 1 endpoint; 36 of 39 items pass (shift setup met)
+   OPEN  antenna   1 net: net3926 on Metal2 at u_store.g_bank[8].u_bank.pin_data[54] (ratio 289.58, at most 200)
+   OPEN  record    runs/signoff.csv holds run 2's figures
+   PASS  drc 3 of 3 (3,249 s; density not checked), lvs 13 of 13, routing 6 of 6, electrical 19 of 19,
+         clocks 22 of 22, gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6, power 5 of 5 (67.207 mW),
+         ir 2 of 2 (VDD worst 3.49 mV, 0.29%), mutants 2 of 2, bench 17 of 17, coverage 3 of 3,
+         crossings, macros, grid, placement, structure, parasitics, corners, sdc, constrained,
+         exceptions, goals, lock, design, size
+   SIGNOFF OPEN iprx (not signed off): 27 passed; open: antenna, slack, record; not applicable: frozen, rebuilt, levels, faults
+
+Nothing failed outside the pending rows. Own checks on the same database:
+``make -o repair final-check`` passes (utilization 52.5%, aspect 1.533,
+8 chains hold all 10,287 scan registers), ``make scan-shift`` passes 8 of
+8, and ``make -o repair clock-check-final`` fails on core_clk skew only,
+1.285 ns at slow (sdi_clk and ring_clk pass, ring_clk 0.189 ns).
+
+The setup miss is the subtraction again. ``make repair-study
+STUDY_ROUND=4`` on this database shows why it is worse than the round's
+view: the study's view, once the two rebuffer runs of round 3 (50 cells)
+are taken out and their two nets are timed on estimates, has setup
++0.005 ns, and after its own repair +0.063 ns with hold +0.050 ns, having
+changed 15 nets.
+
+Repair round 4
+--------------
+
+``make repair IPRX_REPAIR_ROUNDS=4 FLOW_CORES=4`` repeated study 4 exactly:
+
+.. code-block:: text
+
+   rebuffer runs removed: 50 cells (runs of 31 and 19 built by round 3), 2 nets joined
+   repair_design: 2 slew and 1 fanout pins; 3 buffers, 2 resized
+   setup: 1 resized; hold: 0 cells (from -0.035 ns, reported +0.050 ns)
+   after repair, before routing   core_clk +0.063 ns; hold +0.050 ns
+   15 nets changed
+   detailed route 346 28 24 0
+   antenna session 1 diode; route 12 0
+   39 minutes at 4 threads, 04:27 to 05:06
+
+Sign-off on run J after round 4
+-------------------------------
+
+One whole run, ``signoff run signoff/iprx.toml -j 10 --out
+build/signoff/iprx_j4`` (pending rows of commit 5bc39fc):
+
+.. code-block:: text
+
+   FAIL  slack     only the pending row iprx:slack:setup/func/slow_1p08V_125C, under which nothing fails
+                   (worst setup +0.059 ns); hold/func/fast and hold/shift/fast -0.0354 ns, 1 endpoint,
+                   u_merge.u_tables.map_ret_hit[0] to u_recovery.g_context[0].u_context.aborted_q
+   OPEN  antenna   1 net: net3926 on Metal2 at u_store.g_bank[8].u_bank.pin_data[54] (ratio 289.59)
+   OPEN  record    runs/signoff.csv holds run 2's figures
+   PASS  drc 3 of 3 (3,709 s; density not checked), lvs 13 of 13, routing 6 of 6, electrical 19 of 19,
+         clocks 22 of 22, gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6, power 5 of 5 (67.214 mW),
+         ir 2 of 2, mutants 2 of 2, bench 17 of 17, coverage 3 of 3, and the rest
+   SIGNOFF FAIL iprx (not signed off): 27 passed; failed: slack; open: antenna, record; not applicable: frozen, rebuilt, levels, faults
+
+Setup is met in both modes at every corner; the pending setup row is
+stale and is removed. The hold miss is one endpoint at fast, in both
+modes:
+
+.. code-block:: text
+
+   u_merge.u_tables.map_ret_hit[0] to u_recovery.g_context[0].u_context.aborted_q/D (fast, func)
+   data: Q 0.211, nand2b_1 0.168, a21oi_1 0.074 ns; arrival 1.941 ns
+   capture clock 2.105 ns, through max_length14179 (0.100 ns) and wire14178 (0.270 ns)
+   slack -0.0354 ns
+
+Round 4's hold repair started from this endpoint at -0.035 ns and ended
+at +0.050 ns without a cell, so the repair's own timing of this path
+differs from sign-off's after its setup repair; round 3 had put 4 hold
+buffers on it and its route undid the gain. Not analysed further.
+
+With the pending rows of this record's commit, ``--only
+slack,antenna,record --out build/signoff/iprx_j4_pending`` gives
+`SIGNOFF PARTIAL iprx (not signed off): 0 passed;
+open: antenna, slack, record`, so every miss of the whole run is a listed
+one.
+
+Own checks: ``make -o repair final-check`` passes (52.5%, 1.533), ``make
+-o repair scan-shift`` passes 8 of 8, ``make -o repair clock-check-final``
+fails on core_clk skew only (1.286 ns; sdi_clk 0.256 ns, ring_clk
+0.189 ns).
 
 ECO 1 on run J after round 1
 ----------------------------
