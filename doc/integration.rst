@@ -464,39 +464,35 @@ views must be made from that folder, never from the base revision's
 State of the block
 ------------------
 
-The block is not signed off. The newest database is run E3: run E2 with a
-second round of the repair stage (``runs/route_e3.rst``), and sign-off ran
-on it in full:
+The block is not signed off. The newest database is run J after four
+rounds of the repair stage (``runs/route_j.rst``), and sign-off ran on it
+in full:
 
 - Passed: bench (17 of 17 items), coverage, mutants (28 of 30, 19 of 20
   in control logic), gate simulation (24 of 24), equivalence to the
   synthesized netlist and to the RTL, structure, crossings (7 of 7),
   placement, macros, grid, parasitics, corners, constraints, exceptions,
-  power (66.6 mW on the workload at typical) and IR drop (0.28% on VDD,
-  0.22% on VSS, fed at the TopMetal2 pins). The kit's DRC deck, main and
-  extra rules, found no marker.
-- Failed or open, each listed in ``signoff/pending``: setup in func mode
-  at slow (-0.831 ns, 172 endpoints) and in shift mode (-0.247 ns, 15), 2
-  capacitance pins at 301 fF, 23 clock pins over 150 ps at typical, 65
-  routing markers and 35 shorts at the middle tier's pin edge, 2 antenna
-  nets, one LVS short through those shorts, and the record of run 2's
-  figures. Hold, slew and fanout are met.
-- Our own checks on the same database: utilization 50.3% and aspect 1.533
-  pass, the scan shift passes through all 8 chains, the four-state reset
-  check passes on the RTL and the synthesized netlist, and core_clk's
-  register skew is 1.461 ns at slow against our bound of 0.5 ns.
-- Both ECO revisions were carried into run E3's database (ECO 2 into ECO
-  1's). Equivalence to their synthesized netlists and to the changed RTL,
-  frozen, structure, crossings and scan shift pass on both. ECO 1's timing
-  is close to the base's (-0.984 ns), with one net that the patch loaded
-  to fanout 9; ECO 2's new logic is not repaired
-  (setup -5.797 ns, 67 slew pins, 10 antenna nets). Their routes fail in
-  the base's band. The decks, gate simulation and the bench on their
-  netlists were not run on them.
+  routing (no marker, no short), slew, capacitance and fanout, clock-pin
+  slew, power (67.2 mW on the workload at typical), IR drop (fed at the
+  TopMetal2 pins), LVS, and the kit's DRC deck (no marker; density not
+  checked). Setup is met in both modes at every corner (+0.059 ns).
+- Open, each listed in ``signoff/pending``: hold at fast on one endpoint
+  (-0.035 ns), one antenna net (ratio 289.59 against 200), and the record
+  of run 2's figures.
+- Our own checks on the same database: utilization 52.5% and aspect 1.533
+  pass, the scan shift passes through all 8 chains, and core_clk's
+  register skew is 1.286 ns at slow against our bound of 0.5 ns. The
+  four-state reset check last ran on the RTL and the synthesized netlist,
+  which have not changed since.
+- ECO 1 was carried into this database (13 of 300 cells). Equivalence,
+  frozen, gate simulation, LVS, routing, clocks and electrical pass on it,
+  and its misses are the base's. ECO 2 was carried into ECO 1 of the
+  database after three rounds (203 of 300 cells), with equivalence,
+  frozen, LVS, routing, clocks and electrical passing; it has not been
+  carried into ECO 1 of round 4's database.
 
 What has not run:
 
 - IR drop from the chip's bumps.
-- ``make views`` through make, since the stages' hooks changed after run E2
-  was routed; the views of run E2 were written with the same recipe called
-  directly. No view of run E3 or of either ECO revision exists.
+- DRC, power, IR drop and mutants on either ECO revision of run J, and
+  their views.

@@ -413,6 +413,102 @@ Own checks: ``make -o repair final-check`` passes (52.5%, 1.533), ``make
 fails on core_clk skew only (1.286 ns; sdi_clk 0.256 ns, ring_clk
 0.189 ns).
 
+Views of run J after round 4
+----------------------------
+
+``make -o repair views SIGNOFF_OUT=build/signoff/iprx_j4 FLOW_CORES=4``
+wrote the hand-off views into ``build/flow/views`` in 11 minutes, each
+Liberty corner in a session of its own. Excerpts:
+
+.. code-block:: text
+
+   iprx.lef      SIZE 3405.12 BY 2230.2, 258 pins
+   iprx_slow.lib 258 pins, 10 buses, 435 timing arcs; core_clk tree path 3.280 to 4.506 ns
+   iprx_typ.lib  the same pins and arcs; core_clk tree path 2.223 to 3.013 ns
+   iprx_fast.lib the same pins and arcs; core_clk tree path 1.564 to 2.164 ns
+   6_final.gds, 6_final.v, 6_final.spef, 6_final.sdc, 6_finish.rpt, signoff/timing, signoff/ir
+
+ECOs on run J after rounds 3 and 4
+----------------------------------
+
+ECO 2 first ran on ECO 1 of run J after round 1, with the patch script of
+commit 5bc39fc (``make eco2 ECO_CORES=6``). Its own count
+failed: 386 added and moved against the limit of 300.
+
+.. code-block:: text
+
+   patch    266 gates, 28 flops, 5 more; 80 cells removed
+   repair   30 fanout, 20 long-wire, 4 rebuffer and 1 hold buffers; 25 diodes; 7 resized
+   FAIL  eco_cells: 386 added and moved, limit 300
+
+About 150 of the patch's gates fed only the register read data
+(``u_registers.reg_rdata`` bits 8, 11, 12, 13 and 31 among them): the
+read address 0x030 is set in about one random pattern of 4,096, so the
+patch's single-net fixes were right only on the patterns, z3 refuted them,
+and the bits were copied whole from the ECO netlist's restructured read
+mux. Commit 95d119b mends such an end point with one proved select gate
+(``doc/eco.rst``). On the same start the patch is 162 cells with 28 flops
+(ten ``mux2_1`` on the read data bits, on the one 0x030 decode), and the
+patch check passes on ECO 1's and ECO 2's patches; ECO 1's patch is
+unchanged (4 cells).
+
+ECO 1 on run J after round 3 (``make eco1 ECO_CORES=8``, 44 minutes):
+13 of 300 cells (the patch's 4, ``fanout21346``, ``wire21345`` and one
+diode added; one gate removed; 6 resized). Its sign-off was stopped once
+round 4 met setup; the checks that had run (``equiv``, ``bench``,
+``crossings``, ``coverage``, ``electrical``, ``structure``, ``grid``,
+``placement``, ``parasitics``, ``corners``) passed, and ``slack`` and
+``antenna`` failed on the base's misses.
+
+ECO 2 on that ECO 1 (``make eco2 ECO_CORES=6``, patch script of commit
+95d119b, 62 minutes):
+
+.. code-block:: text
+
+   patch    162 cells (28 flops, 10 mux2_1); 0 removed; patch check PASS on 24,237 end points
+   route    1,818 917 962 208; 231 nets changed
+   before repair  core_clk -4.304 ns (92 endpoints; u_rx_b.wr_mark to u_clock_recovery.silence[0])
+   repair   28 buffers in 15 nets, 4 setup buffers, 1 hold buffer, 2 resized; 55 nets changed
+   after repair, before routing  core_clk -0.139 ns (1 endpoint)
+   route    903 316 298 130 0; antenna session 7 diodes, route 102 9 3 0
+   PASS  eco_cells: 203 added and moved, limit 300 (202 added, 1 resized)
+
+Its sign-off in part (``signoff run signoff/iprx_eco2.toml -j 5 -D
+base=build/eco1_r3 --only frozen,equiv,rtl,structure,crossings,slack,antenna,electrical,clocks,routing,lvs,parasitics,corners
+--out build/signoff/iprx_eco2_j3``, where ``build/eco1_r3`` holds a copy
+of ECO 1's database of round 3):
+
+.. code-block:: text
+
+   FAIL  slack     setup/func/slow -0.152 ns, the base's cfg_cr_path to delta_stamp[10] (1 endpoint);
+                   hold -0.034 ns at fast, the base's endpoint; shift setup met
+   FAIL  antenna   net3926 (ratio 297.77), the base's net
+   FAIL  frozen    two except names matched no change (_* and fanout*): the patch now removes and moves no cell
+   PASS  equiv 6 of 6, rtl 6 of 6, lvs 13 of 13, routing 6 of 6, clocks 22 of 22, electrical 19 of 19,
+         crossings 7 of 7, structure, parasitics, corners
+   SIGNOFF FAIL iprx_eco2 (not signed off): 10 passed; failed: frozen, antenna, slack
+
+With the except list of this record's commit (the holdover flops only),
+``--only frozen --out build/signoff/iprx_eco2_j3_frozen`` passes 7 of 7. ``scripts/scan_shift.sh`` on its database: 8 of 8 chains pass.
+
+ECO 1 on run J after round 4 (``make eco1 ECO_CORES=6``, 60 minutes,
+beside sign-off): 13 of 300 cells again (the patch's 4, ``fanout21351``,
+``wire21350`` and one diode; one gate removed; 6 resized). Its sign-off in
+part (``signoff run signoff/iprx_eco1.toml -j 6 --only frozen,equiv,rtl,structure,crossings,slack,antenna,electrical,clocks,routing,lvs,gatesim,bench,parasitics,corners
+--out build/signoff/iprx_eco1_j4``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL iprx_eco1 (not signed off): 13 passed; failed: antenna, slack
+   fail hold/func/fast and hold/shift/fast -0.035 ns, the base's endpoint (aborted_q); setup met
+   fail antenna: net3926 (ratio 297.77), the base's net
+   PASS frozen 7 of 7, equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24, lvs 13 of 13, routing 6 of 6,
+        clocks 22 of 22, electrical 19 of 19, bench 17 of 17, crossings 7 of 7, structure, parasitics, corners
+
+``scripts/scan_shift.sh`` on its database passes 8 of 8. ECO 2 on it
+(``make eco2 ECO2_WORK=build/eco2_j4 ECO_CORES=8``) did not finish within
+the session.
+
 ECO 1 on run J after round 1
 ----------------------------
 

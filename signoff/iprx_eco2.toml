@@ -90,8 +90,8 @@ reason = "held stable while the acknowledge is high; the ring node samples it on
 [frozen]
 start = "$base/results/ihp-sg13g2/iprx/base/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["_*", "fanout*", "*u_clock_recovery.tick_count*", "*u_clock_recovery.silence*", "*u_clock_recovery.holdover*", "*u_registers.cfg_holdover_*"]
-reason = "synthesized gates carry names that begin with an underscore, and the flow's fanout repair buffers the name fanout (the ones that ECO 2's repair round resized and moved on run I after two base repair rounds; on run I after one round they were fanout, rebuffer and wire buffers, and a name that matches no change fails); the ECO may replace, add and move them (its repair round resizes and legalizes those on the patch's paths), within the 300 cells that the eco_cells goal bounds. The holdover flops are new sinks on existing clock leaves"
+except = ["*u_clock_recovery.tick_count*", "*u_clock_recovery.silence*", "*u_clock_recovery.holdover*", "*u_registers.cfg_holdover_*"]
+reason = "the holdover flops are new sinks on existing clock leaves. With the select gates of the patch script (commit 95d119b) the ECO removes and moves no existing cell (on ECO 1 of run J after round 3 it resized one gate in place), and a name that matches no change fails, so only the new flops are listed; the 300 cells that the eco_cells goal bounds hold the rest"
 
 [[goal]]
 figure = "eco_cells"

@@ -13,11 +13,12 @@ and scripts on the routed database (`doc/eco.rst`).
 
 ![iprx after routing](doc/layout_routed.png)
 
-Run J after repair round 1 (`build/flow`): nine 2048x64 banks in three tiers with 140 um
-column gaps, channel A across the middle with its Metal5 wiring, the
-sequence map and descriptor macros in the west strip, the SDI FIFO and
-arrival log in the east strip (`make route-picture`). Run E's global route
-maps are `runs/congestion_metal4.png` and `runs/congestion_metal5.png`.
+Run J after four repair rounds (`build/flow`): nine 2048x64 banks in three
+tiers with 140 um column gaps, channel A across the middle with its Metal5
+wiring, the sequence map and descriptor macros in the west strip, the SDI
+FIFO and arrival log in the east strip (`make route-picture`). Run E's
+global route maps are `runs/congestion_metal4.png` and
+`runs/congestion_metal5.png`.
 
 ## Status
 
@@ -25,166 +26,141 @@ maps are `runs/congestion_metal4.png` and `runs/congestion_metal5.png`.
 f24c7fb) and so is the outline: core 3,384.96 x 2,207.52 um, die 3,405.12 x
 2,230.20 um (7.594 mm2, aspect 1.533).
 
-Run J (`runs/route_j.rst`, commit d64c5e2) is the newest database. The
-machine that held run I was replaced and the build folder was empty, so
-the flow was rebuilt from committed files; up to the routed database it
-repeats run I exactly. Then one repair round ran with the repair stage of
-commit d64c5e2, which bounds every net's slew at 1.0 ns for the round's
-own repair (so that single-drive gates on long nets get buffers) and
-first removes runs of rebuffer cells three or more deep. Its view before
-routing met setup (+0.028 ns); its routed database, judged by sign-off in
-part (`signoff run signoff/iprx.toml -j 10 --only gatesim,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals,record
---out build/signoff/iprx_j`, with the pending rows of commit 22d92af),
-misses func setup by 0.821 ns on 19 endpoints and hold by 0.095 ns at slow
-(3 endpoints) and 0.017 ns at fast (2), all on scan data pins; shift setup,
-slew, capacitance, fanout and clock-pin slew are met, 19 nets break the
-antenna rule, and routing, gate simulation, equivalence, power and IR
-pass. Its summary: `SIGNOFF FAIL iprx (not signed off): 18 passed;
-failed: slack, clocks, goals; open: antenna, record`. `clocks` failed only
-on the stale clock-pin slew row, and `goals` only because its three bench
-figures are measured by `bench`, which ran in the functional run below
-(2,038 cycles, 0 stalls, 0 underruns); with the pending rows of
-commit 5bc39fc, `--only slack,clocks,antenna --out build/signoff/iprx_j_pending`
-gives slack and antenna open and clocks passed. LVS is clean (13 of 13).
-DRC passes on its own (`--only drc --out build/signoff/iprx_j_drc`: the
-kit's deck, no marker, 2,737 s; density not checked). Sign-off's functional checks ran
-on the same build (`--only lock,design,bench,coverage,mutants,size --out
-build/signoff/iprx_j_function`): 6 of 6 pass. The three runs together
-cover every check but `frozen`, `rebuilt`, `levels` and `faults`, which
-run I's whole runs found not applicable; they are not one
-whole sign-off run, and the release needs one. `make repair` runs three
-rounds; rounds 2 and 3 have not run on run J.
+Run J (`runs/route_j.rst`) is the flow rebuilt from committed files on an
+empty build folder (`make place FLOW_CORES=10`, `make finish
+FLOW_CORES=14`, synthesis to routing as in commit ee84439), then four
+rounds of the repair stage of commit d64c5e2 (rounds 1 and 2 at 14
+threads, round 3 at 9, round 4 at 4). `make repair` now runs four rounds
+(commit 7affa9a), so `make signoff` builds this database, though it
+has not yet run as one command.
 
-ECO 1 on run J after one round (`make eco1 ECO_CORES=8`, repair stage of
-commit 5bc39fc, which keeps Liberty's slew limits in an ECO's round): 42 of
-300 cells (35 added: the patch's 4, 2 repair buffers and 29 diodes; 1
-removed; 7 resized; own count). Its sign-off in part (`signoff run
-signoff/iprx_eco1.toml -j 10 --only frozen,equiv,rtl,structure,crossings,slack,antenna,electrical,clocks,routing,lvs,gatesim,bench,parasitics,corners
---out build/signoff/iprx_j_eco1`): `SIGNOFF FAIL iprx_eco1 (not signed
-off): 13 passed; failed: antenna, slack`. `frozen` (7 of 7), `equiv`,
-`rtl`, gate simulation, LVS, routing, clocks and electrical pass; setup
-(func -0.849 ns, 18 endpoints) and hold (-0.097 ns at slow, -0.017 ns at
-fast) are the base's paths; 3 nets break the antenna rule (its antenna
-round placed 29 diodes; the base has 19 such nets). Scan shift on its
-database passes 8 of 8. ECO 2 on it was started and stopped in its first
-route (6,358 and 2,258 violations after two passes at 4 threads), since it
-could not finish within the session; it has not run on run J. ECO 1's DRC, power, IR and mutants did not run on run J.
+The newest whole sign-off is on run J after round 4 (`signoff run
+signoff/iprx.toml -j 10 --out build/signoff/iprx_j4`, pending rows of
+commit 5bc39fc): `SIGNOFF FAIL iprx (not signed off): 27 passed; failed:
+slack; open: antenna, record; not applicable: frozen, rebuilt, levels,
+faults`. `slack` failed only on the pending setup row, under which
+nothing fails any more (worst setup +0.059 ns). Setup is met in both modes at every corner.
+What is left:
 
-The run I column (`runs/route_i.rst`) is the last whole sign-off; its
-databases went with the replaced machine. Run I is the whole flow
-rebuilt from an empty build folder, synthesis to routing as in commit
-ee84439, then three rounds of the repair stage: round 1 with the script of
-commit 0029a21, round 2 with that of commit 3915e04 (its diodes in a
-session of their own), round 3 with that of commit aff4b97, which times the
-nets it changes with placement estimates calibrated on the extraction.
-Sign-off ran on it in full (`signoff run signoff/iprx.toml -j 8 --out
-build/signoff/iprx`, pending rows of commit 2079b08): `SIGNOFF FAIL iprx (not signed off): 25 passed; failed: clocks, electrical; open: antenna, slack, record`. `electrical` failed only on the pending capacitance row, which nothing failed under (removed in commit a70fa2e), and `clocks` on two clock pins 0.54 ps over (a pending row since commit a70fa2e). DRC passed (the kit's deck, no marker, 6,485 s; its density rules are not part of the check as configured), LVS is clean, gate simulation passes 24 of 24, hold is met at every corner (worst +0.022 ns).
-Setup misses func -0.471 ns (111 endpoints; -0.940 after round 2) and shift
--0.260 ns (8). The capacitance pin of round 2 is gone, and 3 antenna nets
-remain.
+- hold: -0.035 ns at fast in both modes on one endpoint
+  (`u_recovery.g_context[0].u_context.aborted_q`), whose capture clock
+  comes late through two long-wire clock buffers;
+- antennas: one net (`net3926`, ratio 289.59 against 200, Metal2 at bank
+  8's data pin register), the same net since run I;
+- `record`: `runs/signoff.csv` still holds run 2's figures;
+- our own skew check: core_clk 1.286 ns at slow against our bound of
+  0.5 ns (sdi_clk 0.256 ns, ring_clk 0.189 ns).
 
-Run I4 is round 3 again on the same round-2 database, with the repair
-script of commit 9cf1adb, which also sizes the signal buffers on failing
-paths for their load. Its view before routing was -0.205 ns, but sign-off
-(in part) found func -1.314 ns (109 endpoints) on a path through about
-fifty single-drive buffers in runs, 33 of them added by the round, not yet
-analysed; shift setup,
-hold, slew and capacitance were met. Sizing is off by default since then,
-and run I4 is not a column of the table.
+With the pending rows of commit 7affa9a, `--only
+slack,antenna,record --out build/signoff/iprx_j4_pending` gives
+`SIGNOFF PARTIAL iprx (not signed off): 0 passed;
+open: antenna, slack, record`, so every miss of the whole run is a listed
+one. DRC (the kit's deck, no marker; density not checked),
+LVS (13 of 13), routing, gate simulation, equivalence, crossings, power
+(67.214 mW), IR drop and mutants pass in the same run. Our own checks on
+the same database pass: `make -o repair final-check` (utilization 52.5%,
+aspect 1.533), `make scan-shift` (8 of 8 chains, 10,287 registers); `make
+-o repair clock-check-final` fails on core_clk skew only.
 
-The ECO columns are on run I after round 2 (ECO 1 at commit 1953624, ECO 2
-finished at commit aff4b97 on the routed checkpoint of its repair round,
-after the diode-name fix), judged by `signoff run signoff/iprx_ecoN.toml
---only` with every check but `mutants`. ECO 1: `SIGNOFF FAIL iprx_eco1 (not
-signed off): 24 passed; failed: frozen, antenna, slack, electrical,
-record`; `frozen` passes with the configuration of commit 80887aa (`--only
-frozen`, 7 of 7). ECO 2: `SIGNOFF FAIL iprx_eco2 (not signed off): 24
-passed; failed: frozen, antenna, slack, electrical, record`; `frozen`
-passes with the configuration of commit e0afd5e (`--only frozen`, 7 of 7).
-`slack` and `electrical` in both are the round-2 base's misses, except
-ECO 2's shift miss on its register read mux; each has one antenna net of
-its own; `record` has no ECO rows. ECO 2 misses its cell limit (333 of 300).
-Neither ECO has been applied to the base after round 3, and their views on
-the round-2 base were not written.
+The whole sign-off after round 3 (`build/signoff/iprx`, 54 minutes) gave
+`SIGNOFF OPEN iprx (not signed off): 27 passed; open: antenna, slack,
+record; not applicable: frozen, rebuilt, levels, faults`, with func setup
+-0.104 ns on one endpoint (the clock recovery subtraction), the same hold
+endpoint and the same antenna net.
 
-| target | limit | run J, one repair round (commit d64c5e2) | run I, three repair rounds (last whole sign-off) | ECO 1 (on run I after two rounds) | ECO 2 (on run I after two rounds) |
-|---|---| --- |---|---|---|
-| rebuild of one lost packet by one context | at most 2,400 cycles | 2,038 (sign-off `bench`, same RTL) | 2,038 (bench `test=workload`) | 2,038 (`make eco1-bench`) | 2,038 (sign-off `bench` with the ECO's design) |
-| input stall cycles, playout underruns | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| bench runs on RTL | all pass | 17 of 17 items (sign-off `bench`) | 17 of 17 items (sign-off `bench`) | 17 of 17 items (sign-off `bench` with the ECO's design) | 17 of 17 items (sign-off `bench` with the ECO's design) |
-| bench on both netlists | all pass | gatesim 24 of 24 | gatesim 24 of 24 | gatesim 24 of 24 | gatesim 24 of 24 |
-| mutants caught (all / control) | 85% / 70% | 28 of 30 / 19 of 20, survivors 6, 16 and 111 (sign-off `mutants` passes) | 28 of 30 (93.3%) / 19 of 20 (95%); survivors 6 and 16 (all) and 111 (control); 16 and 111 proved by `make proofs` (sign-off `mutants` passes) | 28 of 30 / 19 of 20, the base's survivors (`make eco1-mutants` at commit a4f0f53; the ECO's RTL has not changed since) | 28 of 30 / 19 of 20, the base's survivors (`make eco2-mutants` at commit a4f0f53) |
-| line and branch coverage | 90% | passed, 3 of 3 items | passed, 3 of 3 items | passed, 3 of 3 items | passed, 3 of 3 items |
-| equivalence to the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 |
-| cells added or moved by the ECO | at most 300 | - | - | 17 of 300: 12 added (the patch's 4, 6 diodes, 2 repair buffers), 1 removed, 5 resized (own count); `frozen` 7 of 7 with `fanout*` excepted | **333 of 300**: 326 added (the patch's 266 with 28 flops; 29 fanout, 10 long-wire and 4 setup buffers; 17 diodes), 74 removed, 7 resized (own count); `frozen` 7 of 7 with its except list |
-| clock-domain crossings | listed schemes | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 |
-| utilization, aspect | 48% at RTL freeze, 1.35 to 1.65 | 52.3% final, aspect 1.533 (`make final-check`) | 50.6% final, aspect 1.533 (own check, `make final-check`) | not measured | not measured |
-| global-route overflow | 0 | 0 | 0 | - | - |
-| routing | no violation, open or short | no marker and no short (`routing` 6 of 6); router 0 after the antenna session (33 left by the round's first route) | no marker and no short (sign-off `routing` 6 of 6); router 0 after each detailed route | no marker and no short (`routing` 6 of 6) | no marker and no short (`routing` 6 of 6); its repair round's routes 0 |
-| setup, slow corner | WNS 0 | **func -0.821 ns** (19 endpoints, 3.80 ns; path 1's FIFO head to bank 5's `pin_row[6]` through twelve fanout buffers of one and two drives); shift met | func -0.471 ns (111 endpoints, 14.2 ns; worst in the one-cycle merge loop, `loop_seq[1]` to `claim_slot[3]`), shift -0.260 ns (8, the core reset's fanout tree to clock gate enables) | func -0.939 ns (322 endpoints, 85.1 ns; the round-2 base's worst path), shift -0.240 ns (5, the base's) | func -0.934 ns (320 endpoints, 84.2 ns; the round-2 base's worst path), shift -0.431 ns (2, ring node address to `u_registers.reg_rdata[11]` through the patch's read mux) |
-| hold, every corner | WNS 0 | **-0.095 ns at slow** (3 endpoints, behind a clock-pin slew buffer) and **-0.017 ns at fast** (2), scan data pins, both modes | met at every corner (worst +0.022 ns) | met at every corner (worst +0.050 ns) | met at every corner (worst +0.048 ns) |
-| clock-pin slew at typical | 150 ps | met (`clocks` failed only on the stale pending row, now removed) | **150.54 ps on 2 pins** (sinks that round 3's clock split put behind a second buffer; `clocks` 20 of 22) | met (`clocks` 22 of 22) | met (`clocks` 22 of 22) |
-| register skew at slow | 0.5 ns (own bound) | core_clk 1.318 ns, sdi_clk 0.258 ns (`make clock-check-final`) | core_clk 1.311 ns (3.442 to 4.752 ns), sdi_clk 0.511 ns (own check on the SPEF, `make clock-check-final`) | - | - |
-| slew, capacitance, fanout | Liberty's limits | met (`electrical` 19 of 19) | met (`electrical` failed only on the pending capacitance row, which nothing failed under and which is now removed) | the round-2 base's capacitance pin (309.9 fF) | the round-2 base's capacitance pin (310 fF) |
-| antennas | none | **19 nets** (worst ratio 543.08, `u_merge.skew_stage_valid[1]`) | 3 nets (worst ratio 412.17 against 200, Metal2 at a bank's data pin register); 5 after round 2, 33 after round 1 | 3 nets: two of the round-2 base's 5 and one more (`path_data[127]`, ratio 304.95) | 2 nets: one of the round-2 base's (ratio 287.35) and one of the patch's (`_eco2_g139_/B`, ratio 382.62 on Metal3) |
-| DRC and LVS | clean | DRC: no marker from the kit's deck (2,737 s; density not checked); LVS clean (13 of 13) | DRC: no marker from the kit's deck (6,485 s; density not checked); LVS clean (13 of 13) | DRC: no marker (5,338 s; density not checked); LVS clean (13 of 13) | DRC: no marker (7,159 s; density not checked); LVS clean (13 of 13) |
-| static IR drop | 3% per rail | passed (`ir` 2 of 2) | passed (`ir` 2 of 2, fed at the TopMetal2 pins) | passed (`ir` 2 of 2) | passed (`ir` 2 of 2) |
-| power on the workload | reported | 67.2 mW (typical, the workload's activity) | 66.9 mW (typical, the workload's activity) | 66.8 mW | 67.0 mW |
-| scan shift through every chain | all 8 | 8 of 8, 10,287 registers (own check) | 8 of 8, 10,287 registers (own check) | 8 of 8 (own check on its final database) | 8 of 8, 10,315 registers (own check on its final database) |
-| four-state reset check | all control outputs known | not run again (RTL unchanged; the synthesized netlist is run I's, which the rebuilt flow repeats) | RTL and synthesized netlist (own check; the synthesized netlist is the one of the earlier run, unchanged by the repair rounds) | not run | not run on this database (its final netlist on run I after one round passed) |
+ECO 1 on run J after round 4 (`make eco1 ECO_CORES=6`): 13 of 300 cells
+(own count). Its sign-off in part (`signoff run signoff/iprx_eco1.toml
+-j 6 --only frozen,equiv,rtl,structure,crossings,slack,antenna,electrical,clocks,routing,lvs,gatesim,bench,parasitics,corners
+--out build/signoff/iprx_eco1_j4`): `SIGNOFF FAIL iprx_eco1 (not signed
+off): 13 passed; failed: antenna, slack`. Both are the base's misses (hold
+-0.035 ns at fast on the base's endpoint, `net3926`); setup is met, and
+`frozen` (7 of 7), `equiv`, `rtl`, gate simulation, LVS, routing, clocks
+and electrical pass. Scan shift on its database passes 8 of 8.
+
+ECO 2 ran on ECO 1 of run J after round 3 (`make eco2 ECO_CORES=6`, with
+the patch script of commit 95d119b, whose select gates mend the register
+read mux): 203 of 300 cells (202 added: the patch's 162 with 28 flops, 32
+repair buffers and 7 diodes; 1 resized; own count), against 386 with the
+older patch script on run J after round 1. Its sign-off in part
+(`--only frozen,equiv,rtl,structure,crossings,slack,antenna,electrical,clocks,routing,lvs,parasitics,corners`)
+passes `equiv`, `rtl`, LVS, routing, clocks and electrical, and fails
+`slack` and `antenna` on the base's misses (func setup -0.152 ns on the
+round-3 base's path, hold -0.034 ns, `net3926`); `frozen` passes 7 of 7
+with the except list now in `signoff/iprx_eco2.toml`, and scan shift 8
+of 8. ECO 2 has not run on
+ECO 1 of round 4's base, and neither ECO has had a whole sign-off run on
+run J; their DRC, power, IR and mutants did not run on run J.
+
+The run I column is the last whole sign-off before run J (its databases
+went with the replaced machine; `runs/route_i.rst`). Run I is the flow as
+in commit ee84439 with three rounds of older repair stages; its func setup
+missed 0.471 ns (111 endpoints) and shift 0.260 ns, hold was met, and 3
+antenna nets were left. Its ECO columns were on run I after round 2.
+
+| target | limit | run J, four repair rounds (whole sign-off) | run J, three repair rounds (whole sign-off) | ECO 1 (on run J after round 4) | ECO 2 (on ECO 1 of run J after round 3) | run I, three repair rounds (whole sign-off) |
+|---|---|---|---|---|---|---|
+| rebuild of one lost packet by one context | at most 2,400 cycles | 2,038 (sign-off `bench`) | 2,038 | 2,038 (sign-off `bench` with the ECO's design) | not run on run J (2,038 at commit a4f0f53) | 2,038 |
+| input stall cycles, playout underruns | 0, 0 | 0, 0 | 0, 0 | 0, 0 | not run on run J (0, 0) | 0, 0 |
+| bench runs on RTL | all pass | 17 of 17 items | 17 of 17 items | 17 of 17 items (sign-off `bench` with the ECO's design) | not run on run J | 17 of 17 items |
+| bench on both netlists | all pass | gatesim 24 of 24 | gatesim 24 of 24 | gatesim 24 of 24 | not run | gatesim 24 of 24 |
+| mutants caught (all / control) | 85% / 70% | 28 of 30 / 19 of 20, survivors 6, 16 and 111; 16 and 111 proved by `make proofs` (`mutants` passes) | the same | the base's survivors (`make eco1-mutants` at commit a4f0f53) | the base's survivors (`make eco2-mutants` at commit a4f0f53) | the same |
+| line and branch coverage | 90% | 3 of 3 items | 3 of 3 items | not run on run J | not run on run J | 3 of 3 items |
+| equivalence to the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv` 6 of 6, `rtl` 6 of 6 |
+| cells added or moved by the ECO | at most 300 | - | - | 13 of 300: 7 added (the patch's 4, 2 repair buffers, 1 diode), 1 removed, 6 resized (own count); `frozen` 7 of 7 | 203 of 300 (own count) | - |
+| clock-domain crossings | listed schemes | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 |
+| utilization, aspect | 48% at RTL freeze, 1.35 to 1.65 | 52.5%, 1.533 (`make final-check`) | 52.5%, 1.533 | not measured | not measured | 50.6%, 1.533 |
+| global-route overflow | 0 | 0 | 0 | - | - | 0 |
+| routing | no violation, open or short | `routing` 6 of 6; router 0 after each route | `routing` 6 of 6 | `routing` 6 of 6; router 0 after each of its routes | `routing` 6 of 6; router 0 after its repair round | `routing` 6 of 6 |
+| setup, slow corner | WNS 0 | met in both modes | **func -0.104 ns** (1 endpoint, `cfg_cr_path` to `delta_stamp[10]`); shift met | met in both modes | func -0.152 ns (1 endpoint, the base's `cfg_cr_path` path); shift met | func -0.471 ns (111 endpoints), shift -0.260 ns (8) |
+| hold, every corner | WNS 0 | **-0.035 ns at fast** (1 endpoint, both modes) | **-0.035 ns at fast** (1 endpoint, both modes) | -0.035 ns at fast (the base's endpoint) | -0.034 ns at fast (the base's endpoint) | met (worst +0.022 ns) |
+| clock-pin slew at typical | 150 ps | met (`clocks` 22 of 22) | met | met (`clocks` 22 of 22) | met (`clocks` 22 of 22) | 150.54 ps on 2 pins |
+| register skew at slow | 0.5 ns (own bound) | **core_clk 1.286 ns**, sdi_clk 0.256 ns, ring_clk 0.189 ns (`make clock-check-final`) | **core_clk 1.285 ns** | not measured | not measured | core_clk 1.311 ns, sdi_clk 0.511 ns |
+| slew, capacitance, fanout | Liberty's limits | met (`electrical` 19 of 19) | met | met (`electrical` 19 of 19) | met (`electrical` 19 of 19) | met |
+| antennas | none | **1 net** (`net3926`, ratio 289.59) | **1 net** (`net3926`, 289.58) | 1 net, the base's (`net3926`, ratio 297.77) | 1 net, the base's (`net3926`, ratio 297.77) | 3 nets |
+| DRC and LVS | clean | DRC no marker (3,709 s; density not checked); LVS 13 of 13 | DRC no marker (3,249 s); LVS 13 of 13 | LVS 13 of 13; DRC not run on run J | LVS 13 of 13; DRC not run on run J | DRC no marker; LVS 13 of 13 |
+| static IR drop | 3% per rail | `ir` 2 of 2 | `ir` 2 of 2 (VDD worst 3.49 mV) | not run on run J | not run on run J | `ir` 2 of 2 |
+| power on the workload | reported | 67.214 mW (typical) | 67.207 mW | not run on run J | not run on run J | 66.9 mW |
+| scan shift through every chain | all 8 | 8 of 8, 10,287 registers (own check) | 8 of 8 | 8 of 8 (own check on its database) | 8 of 8, 10,315 registers (own check on its database) | 8 of 8 |
+| four-state reset check | all control outputs known | not run again (RTL and synthesized netlist unchanged since run I) | not run again | not run | not run | RTL and synthesized netlist |
 
 ## Open items
 
-- Setup: run J after one round of the new repair stage misses func setup
-  by 0.821 ns (19 endpoints, 3.80 ns) on a path through twelve fanout
-  buffers of one and two drives on 64 to 214 fF, from path 1's FIFO head to
-  bank 5's `pin_row[6]`. The round's own view was +0.028 ns and the flow's
-  final report (unscaled extraction) -0.03 ns, so the round timed that path
-  about 0.8 ns light against sign-off; not analysed. Rounds 2 and 3 have
-  not run on run J. Run I after three rounds of the older stage: -0.471 ns.
-  Buffer sizing by load (run I4, -1.314 ns at sign-off) stays off.
-- Hold: run J after one round misses 0.095 ns at slow (3 endpoints, whose
-  clock comes through one of the round's clock-pin slew buffers) and
-  0.017 ns at fast (2), on scan data pins in both modes; the round's hold
-  repair had left +0.050 ns before routing. Run I met hold after three
-  rounds.
-- Antennas: 19 nets on run J after one round (513 diodes placed once, on
-  257 nets); 3 on run I after three rounds. Each round places diodes once.
-- Clock: core_clk register skew 1.318 ns on run J against our bound of
+- Hold: one endpoint at fast, -0.035 ns in both modes on run J after
+  rounds 3 and 4 (`map_ret_hit[0]` to `aborted_q`). Round 4's hold repair
+  starts from -0.035 ns on this endpoint and reports +0.050 ns without
+  inserting a cell, so its view and sign-off's differ on this path; not
+  analysed. Round 3 had inserted 4 hold buffers for it.
+- Antennas: `net3926` (ratio 289.59 against 200, Metal2 at bank 8's
+  `pin_data[54]` register) is left by every antenna session since run I.
+- Clock: core_clk register skew 1.286 ns on run J against our bound of
   0.5 ns (1.311 ns on run I; the tree builder moves branch points off the
-  banks into the strips; four attempts did not close it). sdi_clk is
-  0.258 ns on run J. The repair stage no longer splits a clock net that an
-  earlier round's split buffer drives, which in run I's round 3 had raised
-  sdi_clk's skew to 0.511 ns; no second round has run since.
-- Detailed routing of the repair round: on run J the round's first route
-  left 33 violations after its fifteenth pass, at two spots (beside bank
-  5's pin edge near (2,183, 1,383) um and near (1,355, 1,420) um), and its
-  thirteenth pass ran 25 minutes on one thread; the antenna session's
-  route cleared them.
-- A Tcl script of the flow must not be edited while a session runs it:
-  round 3's first session read the changed file after its route and
-  stopped (its checkpoint was complete and the round was resumed).
-- The ECOs are on run I after two rounds; neither has been applied to run
-  J. ECO 2 misses its cell limit there: 333 of 300 (the patch is 266
-  cells, and its nets needed 43 repair buffers and 17 diodes), its shift
-  setup misses 0.431 ns on its register read mux, and it has one antenna
-  net of its own; ECO 1 has one antenna net of its own. An ECO's repair
-  round keeps Liberty's slew limits and removes no rebuffer runs (commit
-  of this record), so that it adds no cells beyond its patch's needs.
-- Views: `make views` last wrote run I's after round 1, and `make
-  eco1-views` and `make eco2-views` the ECOs on it; none has been written
-  on run J.
-- The route after the diodes, which had stalled in one router worker for
-  over 90 minutes, runs clean once it runs in a new session on the round's
-  routed checkpoint; why the same route in the session of an earlier route
-  begins with several times the violations is not known.
+  banks into the strips; four attempts did not close it).
+- The repair round's view against sign-off: after each route the worst
+  setup path came back 0.1 to 0.8 ns worse than the round's view (round 1
+  +0.028 to -0.821 ns, round 3 -0.011 to -0.104 ns). Round 3's setup
+  repair built runs of 31 and 19 rebuffer cells in series on the clock
+  recovery subtraction's select net; round 4 removed them (50 cells) and
+  met setup. Why the router's result on such nets differs from the
+  estimate is not analysed.
+- ECOs: ECO 1 is on run J after round 4; ECO 2 is on ECO 1 of run J after
+  round 3 and has to be applied again on round 4's. Neither has had a
+  whole sign-off run on run J. Their views were not written on run J.
+- Views: `make views` wrote run J's after round 4 (`runs/route_j.rst`);
+  `make eco1-views` and `make eco2-views` have not run on run J.
 - The strict antenna deck for the SRAM pins (`make antenna-strict`): 524
   markers on run I's GDS after round 1, all Ant.b (186 on run E2's), not
-  repaired (`runs/route_i.rst`).
+  repaired (`runs/route_i.rst`); not run on run J.
 - `make signoff` from a clean checkout has not run as one command: its
-  flow alone takes about seven hours (80 minutes to the routed database
-  on run J, about two hours for each of its three repair rounds), and
-  sign-off about two.
+  flow takes about five hours on run J's figures (80 minutes to the
+  routed database, then rounds of 2 hours, 73, 28 and 39 minutes), sign-off
+  about one, and both ECOs with their sign-off runs about three.
+- A Tcl script of the flow must not be edited while a session runs it:
+  an earlier round's first session read the changed file after its route
+  and stopped.
+- The route after the diodes, which had stalled in one router worker for
+  over 90 minutes on run I, runs clean once it runs in a new session on the
+  round's routed checkpoint; why the same route in the session of an
+  earlier route begins with several times the violations is not known.
 - Mutant 6 (bank 1's read order stuck toward recovery) is caught by `make
   store-check-fail` but not by the sign-off's own mutant runs, which cannot
   reach inside the store.
@@ -193,6 +169,15 @@ the round-2 base were not written.
 
 ## Closed since run D
 
+- Setup: met in both modes at every corner on run J after round 4 (whole
+  sign-off). The pending setup row is removed.
+- ECO 2's cell limit: 203 of 300 (was 386 on run J after round 1 and 333
+  on run I). The patch script mends an end point that no shared net mends
+  with one proved select gate (commit 95d119b): ECO 2's ten read data bits
+  take the 0x030 decode and the new register through a `mux2_1` each,
+  where the older script copied the restructured read mux (162 patch cells
+  against 299).
+- Antennas: from 19 nets after round 1 of run J to 1 after round 3.
 - Setup repair's own blind spots, in the repair round's view: single-drive
   gates left on long one-load nets (up to 1.76 ns each on the merge loop)
   and runs of rebuffer cells up to 22 deep. The round now bounds slew at
@@ -287,7 +272,7 @@ the round-2 base were not written.
 | `make place-global` | ORFS flow through global placement and scan stitching (as in CI) |
 | `make place` | ORFS flow through placement with our hooks |
 | `make cts`, `make route`, `make finish` | clock trees, routing, and the final database with its GDS |
-| `make repair` | `IPRX_REPAIR_ROUNDS` (3) rounds, each: runs of rebuffer cells three or more deep removed, repair on the routed database with the last extraction scaled to sign-off's slow and fast corners and every net's slew bounded at 1.0 ns for the round's own repair, changed nets estimated with wire RC calibrated on that extraction, incremental global and detailed routing, antenna rounds, fill, final report and GDS again (buffer sizing by load is there, off) |
+| `make repair` | `IPRX_REPAIR_ROUNDS` (4) rounds, each: runs of rebuffer cells three or more deep removed, repair on the routed database with the last extraction scaled to sign-off's slow and fast corners and every net's slew bounded at 1.0 ns for the round's own repair, changed nets estimated with wire RC calibrated on that extraction, incremental global and detailed routing, antenna rounds, fill, final report and GDS again (buffer sizing by load is there, off) |
 | `make repair-study` | one repair round on a copy of the final database, stopped before routing, in `build/repair_study` (`STUDY_WORK`); settings on the command line |
 | `make views`, `make eco1-views`, `make eco2-views` | hand-off views of each revision's database: Liberty at slow, typical and fast (one session each), abstract LEF, GDS, netlist, SPEF, SDC, the final report and sign-off's timing and IR reports, in `build/flow/views`, `build/eco1/views` and `build/eco2/views` |
 | `make antenna-strict` | the kit's antenna deck without its higher-metal driver credit, on the final GDS |
@@ -312,7 +297,7 @@ only if the check fails there (`proofs-fail`, `reset-check-fail`,
 
 The test command, which CI runs, is `.ci/run`; it calls `make ci` in two
 lanes (`make -j2`, the flow beside the bench). The last landed CI run, of
-commit f7af3f0, passed in 546 s (9.1 minutes), within the 20-minute aim.
+commit 8d862b1, passed in 529 s (8.8 minutes), within the 20-minute aim.
 
 The bench writes no input files: its streams are generated in
 `tb/iprx_tb.sv`, so there is no `tests/cases/` folder.
