@@ -488,8 +488,9 @@ in full:
   frozen, gate simulation, LVS, routing, clocks and electrical pass on it,
   and its misses are the base's. ECO 2 was carried into ECO 1 of the
   database after three rounds (203 of 300 cells), with equivalence,
-  frozen, LVS, routing, clocks and electrical passing; it has not been
-  carried into ECO 1 of round 4's database.
+  frozen, LVS, routing, clocks and electrical passing. Carried into ECO 1
+  of round 4's database it is 202 of 300 cells; sign-off has not run on
+  that one.
 
 What has not run:
 

@@ -506,8 +506,10 @@ part (``signoff run signoff/iprx_eco1.toml -j 6 --only frozen,equiv,rtl,structur
         clocks 22 of 22, electrical 19 of 19, bench 17 of 17, crossings 7 of 7, structure, parasitics, corners
 
 ``scripts/scan_shift.sh`` on its database passes 8 of 8. ECO 2 on it
-(``make eco2 ECO2_WORK=build/eco2_j4 ECO_CORES=8``) did not finish within
-the session.
+(``make -o eco2-src eco2 ECO2_WORK=build/eco2_j4 ECO_CORES=8``, 49 minutes):
+the same 162-cell patch, repair round view +0.054 ns before routing, and
+``PASS  eco_cells: 202 added and moved, limit 300`` (201 added, 5 of
+them diodes; one gate resized in place). Its sign-off did not run.
 
 ECO 1 on run J after round 1
 ----------------------------

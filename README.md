@@ -87,9 +87,11 @@ passes `equiv`, `rtl`, LVS, routing, clocks and electrical, and fails
 `slack` and `antenna` on the base's misses (func setup -0.152 ns on the
 round-3 base's path, hold -0.034 ns, `net3926`); `frozen` passes 7 of 7
 with the except list now in `signoff/iprx_eco2.toml`, and scan shift 8
-of 8. ECO 2 has not run on
-ECO 1 of round 4's base, and neither ECO has had a whole sign-off run on
-run J; their DRC, power, IR and mutants did not run on run J.
+of 8. ECO 2 on ECO 1 of round 4's base
+(`make -o eco2-src eco2 ECO2_WORK=build/eco2_j4 ECO_CORES=8`) also passes
+its own count, 202 of 300, but its sign-off has not run. Neither ECO has
+had a whole sign-off run on run J; their DRC, power, IR, mutants and views
+did not run on run J.
 
 The run I column is the last whole sign-off before run J (its databases
 went with the replaced machine; `runs/route_i.rst`). Run I is the flow as
@@ -142,8 +144,8 @@ antenna nets were left. Its ECO columns were on run I after round 2.
   recovery subtraction's select net; round 4 removed them (50 cells) and
   met setup. Why the router's result on such nets differs from the
   estimate is not analysed.
-- ECOs: ECO 1 is on run J after round 4; ECO 2 is on ECO 1 of run J after
-  round 3 and has to be applied again on round 4's. Neither has had a
+- ECOs: ECO 1 is on run J after round 4, and ECO 2 on it (202 of 300)
+  has no sign-off run yet; the ECO 2 column is on ECO 1 of round 3's base. Neither has had a
   whole sign-off run on run J. Their views were not written on run J.
 - Views: `make views` wrote run J's after round 4 (`runs/route_j.rst`);
   `make eco1-views` and `make eco2-views` have not run on run J.
