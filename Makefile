@@ -7,7 +7,7 @@ JOBS    ?= 8
 
 .PHONY: help bench mutants model early early-global check check-global ci signoff clean \
         reset-check reset-check-fail reset-check-netlist scan-shift scan-shift-fail \
-        store-check store-check-fail cr-settle cr-settle-rtl proofs proofs-fail \
+        store-check store-check-fail ring-probe ring-probe-fail cr-settle cr-settle-rtl proofs proofs-fail \
         eco1-src eco2-src eco1-bench eco2-bench eco1-mutants eco2-mutants
 
 help:
@@ -59,6 +59,16 @@ store-check:
 store-check-fail:
 	bash scripts/store_check/store_check_fail.sh queue
 	bash scripts/store_check/store_check_fail.sh order
+
+# RING PROBE
+# The ring node's request fields must hold from the rising request until the
+# core's access, with a ring reset in mid-request (test ring, part ring_write).
+ring-probe:
+	bash scripts/ring_probe/ring_probe.sh
+
+# The probe must fail on a ring node whose ring reset clears those fields.
+ring-probe-fail:
+	bash scripts/ring_probe/ring_probe.sh reset
 
 # PROOFS
 # Mutants 16 and 111 of the sign-off's draw change no output.
@@ -167,7 +177,7 @@ signoff: repair
 # flow itself runs ORFS with -j1, whose stages are not written for parallel
 # make (a first try at -j2 stopped after its floorplan with no message).
 ci: place-global early-global check-global mutants proofs proofs-fail reset-check reset-check-fail \
-    store-check store-check-fail cr-settle
+    store-check store-check-fail ring-probe ring-probe-fail cr-settle
 
 clean:
 	rm -rf build/*

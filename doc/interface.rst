@@ -60,7 +60,9 @@ Ports
      - out
      - 1
      - core_clk
-     - low while the core is in reset, high otherwise
+     - low while the core is in reset; rises at the third rising edge of
+       ``core_clk`` after ``core_rst_n`` rises, so a waiting beat is taken
+       at the fourth
    * - ``sdi_clk``
      - in
      - 1
@@ -90,7 +92,9 @@ Ports
      - out
      - 1
      - core_clk
-     - one-cycle pulse when ``freq_word`` takes a new value
+     - one-cycle pulse once for each copy used, even when the value stays
+       the same, and whenever ``freq_word`` changes while
+       ``CONTROL.cr_enable`` is 0
    * - ``ring_clk``
      - in
      - 1
@@ -261,6 +265,10 @@ and protocol match the table and its UDP destination port is ``MEDIA_PORT``,
 or ``MEDIA_PORT`` + 2 or + 4 with FEC enabled. Other frames, and frames of 38
 bytes or fewer, which end before the first byte that the store keeps, are
 ignored and counted in ``IGNORED_FRAMES``. While ``CONTROL.enable`` is 0 every frame is ignored.
+Playout goes on: it plays the packets already stored, then gives each number
+up in turn (``FILLED``) until enable rises. A write to ``CONTROL``,
+``MEDIA_PORT`` or ``FORMAT`` may or may not apply to a frame already in
+flight.
 
 Checks on a copy
 ----------------
@@ -268,9 +276,12 @@ Checks on a copy
 Each copy of a datagram is judged when its last beat has been received and
 written to the store.
 
-``frame_ok`` is true when ``tuser`` is low on the last beat, the frame length
-equals 14 plus the IPv4 total length, and the copy fits its store slot
-(1,478 bytes for media and 1,574 bytes for FEC, counted from offset 0).
+``frame_ok`` is true when ``tuser`` is low on the last beat, the IPv4 total
+length is at least 1424 (media) or 1440 (FEC), the frame length equals 14
+plus the IPv4 total length, and the copy fits its store slot (1,478 bytes for
+media and 1,574 bytes for FEC, counted from offset 0). A copy shorter than
+its datagram, such as the first fragment of a fragmented datagram, therefore
+fails ``frame_ok``.
 
 ``header_ok`` is true when the UDP length is 1404 (media) or 1420 (FEC), RTP
 byte 0 is 0x80, and, for media, header bytes 4 to 7 at offset 58 equal
@@ -281,9 +292,12 @@ Merge rules
 -----------
 
 The receiver keeps a window of 128 sequence numbers starting at ``base``, the
-next sequence number to be played. Copies are taken in the order in which
-their checks complete. When copies from A and B complete in the same cycle, A
-is taken first.
+next sequence number to be played. A copy 0 to 127 numbers past ``base``
+lies in the window, one 128 to 32,767 past ``base`` is beyond the window, and
+one 32,768 to 65,535 past ``base`` is below ``base``. Copies are taken in the
+order of their arrival times (as for ``PATH_SKEW``), A first on a tie. A
+copy's arrival time is the cycle of its last beat, one cycle later when that
+beat carries 7 or 8 bytes.
 
 - The first media copy with ``frame_ok`` after reset, after a resynchronization
   or after ``CONTROL.enable`` rises sets ``base`` to its sequence number. The
@@ -297,32 +311,52 @@ is taken first.
   the path skew (``PATH_SKEW``, ``PATH_SKEW_MAX``); a rebuilt packet gives no
   skew sample.
 - A copy without ``frame_ok`` never claims and is counted in ``FRAME_ERRORS``.
-- A copy below ``base`` is dropped and counted in ``LATE_DROPS``.
-- A copy beyond the window is dropped and counted in ``BEYOND_DROPS``.
-  ``RESYNC_COUNT`` consecutive media copies with ``frame_ok`` beyond the
-  window, or one such copy while no media slot is bound, cause a
-  resynchronization to that copy, which then claims.
+- A media copy below ``base`` is dropped and counted in ``LATE_DROPS``, and
+  one beyond the window is dropped and counted in ``BEYOND_DROPS``.
+- ``RESYNC_COUNT`` consecutive media copies with ``frame_ok`` outside the
+  window (below ``base`` or beyond the window, in any mix), or one copy
+  beyond the window while no media slot is bound, cause a resynchronization
+  to the copy that completes the run. That copy claims and is not counted in ``LATE_DROPS`` or
+  ``BEYOND_DROPS``. A media copy with ``frame_ok`` in the window ends the run,
+  and a ``RESYNC_COUNT`` of 0 acts as 1. A sender that restarts far from
+  ``base``, ahead or behind, is therefore taken up after ``RESYNC_COUNT``
+  copies. So is a surviving path whose copies lag ``base`` by more than
+  ``PLAYOUT_DELAY`` once the other path fails, while with both paths running
+  the leading path's copies end every run.
 - An FEC copy needs ``frame_ok`` and ``header_ok`` and FEC enabled. It is
   dropped when an FEC datagram of the same kind and SNBase is held, when its
   last protected sequence number is below ``base``, or when its SNBase lies
-  beyond the window. Accepted FEC copies are counted in ``FEC_ACCEPTED``,
-  dropped ones in ``FEC_DROPPED``.
+  beyond the window. Accepted FEC copies are counted in ``FEC_ACCEPTED``.
+  ``FEC_DROPPED`` counts FEC copies with ``frame_ok`` that are not accepted,
+  and an FEC copy without ``frame_ok`` counts in ``FRAME_ERRORS`` only.
 - A copy that finds no free store slot to land in is discarded and counted in
-  ``NO_SLOT_DISCARDS``.
+  ``NO_SLOT_DISCARDS``. So is a stream frame of 39 or 40 bytes whose word 0
+  comes fewer than four cycles after the previous record of its kind on the
+  same path, with free slots in the store. That happens when the previous
+  frame is longer than 40 bytes and its last beat carries 7 or 8 bytes (for
+  example a 64-byte stream frame followed back to back by a 39-byte one).
+  Such a frame counts in neither ``FRAMES_A``/``FRAMES_B`` nor
+  ``FRAME_ERRORS``.
 
 A resynchronization frees every store slot that holds a packet, cancels every
 rebuild, restarts the playout delay and counts ``RESYNCS``. A rising
 ``CONTROL.enable``, writing 1 to ``CONTROL.resync`` and the end of an SDI
 reset (below) also resynchronize and count; the window then waits for the
-next good copy.
+next good copy. A ``CONTROL`` write that raises enable and sets resync
+resynchronizes once.
+
+A resynchronization cuts the packet that playout is sending or filling. The
+words already in the SDI FIFO are sent, the rest of that packet is dropped,
+and it stays counted in ``PLAYED_A``, ``PLAYED_B``, ``PLAYED_RECOVERED`` or
+``FILLED``. The first packet of the new window starts a new 20-bit word.
 
 Recovery
 --------
 
 A row or column whose FEC datagram is held, whose members all lie in the
 window after ``base`` (``base`` + 1 to ``base`` + 127, because the packet at
-``base`` may start to play at any time), and in which exactly one member is missing while all others are
-complete, is rebuilt. The rebuilt packet is the XOR of the FEC datagram and
+``base`` may start to play at any time), and in which exactly one member is
+missing while all others are complete, is rebuilt. The rebuilt packet is the XOR of the FEC datagram and
 the other members:
 
 - media header and payload: the XOR of the recovery fields and the other
@@ -335,7 +369,9 @@ the other members:
 
 A rebuilt packet is complete, and may serve another rebuild or playout, only
 once all its words are written. Rows and columns are tried again as packets
-complete, so losses that need several rounds are rebuilt. A copy of a
+complete, so losses that need several rounds are rebuilt. When several rows
+or columns could rebuild a packet, any of them may, and a context takes
+waiting rebuilds in no set order. A copy of a
 sequence number that a rebuild has claimed is a duplicate. Each rebuild
 completes within 2,400 core cycles of its claim without contention for the
 store; ``REBUILD_MAX_CYCLES`` holds the longest since reset. Recovered
@@ -345,8 +381,10 @@ Playout and the SDI output
 --------------------------
 
 Playout starts once the newest claimed sequence number is ``PLAYOUT_DELAY``
-packets or more past ``base``. It then plays the packet at ``base``, advances
-``base``, and continues in sequence order as fast as the SDI FIFO takes words.
+packets or more past ``base`` and the packet at ``base`` is complete, or once
+the media store is full (below). It then plays the packet at ``base``,
+advances ``base``, and continues in sequence order as fast as the SDI FIFO
+takes words.
 
 The payload of each packet is a bit stream, most significant bit of each
 byte first. The 1,376-byte payloads of consecutive sequence numbers are
@@ -358,7 +396,19 @@ When the packet at ``base`` is not complete and the SDI FIFO holds fewer than
 ``LOW_WATER`` words, playout gives the packet up: ``base`` advances at once,
 1,376 zero bytes take the payload's place in the bit stream, and the packet is
 counted in ``FILLED``. Later copies and rebuilds of that sequence number are
-late.
+late. A packet claimed by a received copy is never given up, because the
+copy is complete a few cycles after its claim, and a copy of the packet at
+``base`` that arrives before the give-up is played. A packet claimed by a
+rebuild is given up like a missing one.
+
+The media store is full when its 66 packet slots all hold packets, so that
+only the paths' landing slots are free. Once it has been full for eight core
+cycles, playout starts if it is still waiting, whatever ``PLAYOUT_DELAY``
+holds. A packet at ``base`` that is not complete is also given up, whatever
+``LOW_WATER`` holds, while the store is full or while the newest claimed
+sequence number is 65 or more past ``base``, because the window then spans
+the whole store. A full store therefore always drains, and with
+``PLAYOUT_DELAY`` above 65 playout starts once the store is full.
 
 ``sdi_out_data`` and ``sdi_out_valid`` change on the rising edge of
 ``sdi_clk``. After either reset the SDI side sends fill until the FIFO has
@@ -376,9 +426,13 @@ Rates and limits
 - Each path takes one beat every cycle. A media datagram arrives on each path
   about every 667 core cycles, and 15 FEC datagrams come with every 50 media
   datagrams.
-- The store holds 66 packets besides the four landing slots. A packet must be
-  rebuilt before playout reaches it, so ``PLAYOUT_DELAY`` must cover the
-  arrival of a matrix's FEC datagrams after its first packet plus the path
+- The store holds 66 packets besides the four landing slots. The FEC store
+  has 32 slots. While slots are free each path keeps one as its landing slot,
+  so 30 to 32 FEC datagrams are held when it is full, and a path left without
+  a landing slot discards its FEC copies (``NO_SLOT_DISCARDS``) until one is
+  retired.
+- A packet must be rebuilt before playout reaches it, so ``PLAYOUT_DELAY``
+  must cover the arrival of a matrix's FEC datagrams after its first packet plus the path
   skew. With ``PLAYOUT_DELAY`` at 62, a path skew of up to 8 packet times
   (5,300 core cycles) leaves a full 10x5 matrix recoverable; larger skews
   are absorbed by the merge but leave less time for recovery.
@@ -403,11 +457,15 @@ e = 0. The integrator I sums e. The frequency word is
 
     freq_word = CR_NOMINAL + (e >>> CR_GAIN.kp_shift) + (I >>> CR_GAIN.ki_shift)
 
-saturated to 24 bits, with arithmetic shifts, and is updated, with a
-``freq_update`` pulse, once for each copy used. The synthesizer is expected to
-run at 74.25 MHz x (1 + (freq_word - 0x800000) x 2^-28). While
+saturated to 24 bits, with arithmetic shifts, and is updated once for each
+copy used. ``freq_update`` pulses once for each copy used, even when the
+value stays the same, and whenever ``freq_word`` changes while
+``CONTROL.cr_enable`` is 0. The synthesizer is expected to run at
+74.25 MHz x (1 + (freq_word - 0x800000) x 2^-28). While
 ``CONTROL.cr_enable`` is 0 the word is ``CR_NOMINAL`` and e and I are 0.
-``PHASE_ERROR`` reads e (saturated to 32 bits).
+``PHASE_ERROR`` reads e (saturated to 32 bits). A change of
+``CONTROL.cr_path`` takes no new reference: the next copy of the new path is
+compared with the last copy of the old one.
 
 The register ring
 -----------------
@@ -452,7 +510,8 @@ request to this node outstanding; a request that arrives while one is
 outstanding is discarded without a response.
 
 While the core is in reset, a request is answered with status 1 and no
-register is read or written. The ring node takes frames from the third rising
+register is read or written. A status-1 response to a read carries 0, and
+one to a write carries the written value. The ring node takes frames from the third rising
 edge of ``ring_clk`` after ``ring_rst_n`` rises.
 
 Registers
@@ -514,7 +573,9 @@ Counters are 32 bits, wrap, and clear only at core reset.
      - ``LOW_WATER``
      - RW
      - 128
-     - bits 9:0, FIFO words
+     - bits 9:0, FIFO words; a give-up leaves no underrun at the rated
+       clocks only from 16 on, because with fewer the FIFO runs empty
+       before the given-up packet's zero words reach it
    * - 0x010
      - ``FRAMES_A``
      - RO
@@ -734,7 +795,9 @@ at address 0x030.
 
 A packet time is 667 core cycles. Holdover starts when ``HOLDOVER.enable``
 is 1, ``HOLDOVER.packets`` (N) is not 0, and no media copy with ``frame_ok``
-has been received on either path for 1,000 + 667 (N - 1) core cycles, that
+has been received on either path for 1,000 + 667 (N - 1) core cycles,
+counted from the last beat of the latest such copy at the ports to within two
+cycles, that
 is N and a half packet times. Copies that fail ``header_ok`` count as
 received. With both paths in step, N consecutive packets lost on both paths
 start holdover and N - 1 do not.

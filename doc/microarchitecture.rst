@@ -285,8 +285,9 @@ Resync
 ~~~~~~
 
 A resync is asked for by a rising ``sdi_up``, a rising ``cfg_enable``, a
-``cfg_resync`` pulse, or a media copy beyond the window as the interface note
-describes. The three inputs are registered on entry, and their edges are
+``cfg_resync`` pulse, or a media copy outside the window (below ``base`` or
+beyond the window) as the interface note describes. ``beyond_count`` counts
+such copies in a row and is cleared by a media copy in the window. The three inputs are registered on entry, and their edges are
 taken between two registers. The decision is registered in ``resync_decided``,
 and every register group (loop, slot pool, FEC table, each landing queue)
 loads its own copy of it the next cycle, in which the resync is applied. The
@@ -385,13 +386,23 @@ playout
 -------
 
 Playout is held in reset while the core or the SDI side is. It waits for
-``window_active`` and ``head_offset >= cfg_playout_delay``. Then, for the
-packet at ``base``: when ``base_complete`` is high it looks the slot up,
-pulses ``advance``, reads the descriptor and words 1 and 3 to 174, feeds the
-172 payload words through a 64-to-20-bit gearbox into the FIFO and pulses
-``release_valid`` when the last read has returned. When ``base_complete`` is
-low and ``fifo_level < cfg_low_water``, it pulses ``advance``, feeds 172 zero
-words and counts ``ev_filled``. Otherwise it waits. Each ``advance`` is
+``window_active`` with ``head_offset >= cfg_playout_delay`` and
+``base_complete``, or for ``store_full``, which is ``media_full`` from the
+slot pool held for eight cycles. Then, for the packet at ``base``: when
+``base_complete`` is high it looks the slot up, pulses ``advance``, reads the
+descriptor and words 1 and 3 to 174, feeds the 172 payload words through a
+64-to-20-bit gearbox into the FIFO and pulses ``release_valid`` when the last
+read has returned. When ``base_complete`` is low and ``fifo_level <
+cfg_low_water``, ``store_full`` or ``head_offset >= 65`` holds, it pulses
+``advance``, feeds 172 zero words and counts ``ev_filled``, unless the
+landing hold is up. Otherwise it waits.
+
+The landing hold keeps a packet that a copy has claimed from being given up
+before the copy lands. It is raised by a media record (``rec_valid``, taken
+straight from the path flops) whose sequence number matches ``base`` or
+``base`` + 1 in its low seven bits, for up to five cycles, and while
+``base`` is claimed and the merge's landing queues hold a claim
+(``claims_landing``). Each ``advance`` is
 followed by at least one cycle without one, so that ``base`` has moved. On
 ``resync`` the gearbox is emptied and the delay starts again.
 
@@ -423,7 +434,10 @@ with ``reg_addr``, ``reg_write`` and ``reg_wdata`` held stable, waits for
 ``reg_ack`` is high), drops ``reg_req`` and waits for ``reg_ack`` to fall.
 ``core_up`` is low from the moment ``core_rst_n`` asserts until two ring
 cycles after its release; it clears the handshake asynchronously, and
-requests meanwhile get status 1.
+requests meanwhile get status 1. The tag, address, write flag and write data
+have no reset. The ring reset clears ``reg_req`` at once, but the core may
+already have seen the request and still runs the access, which then reads
+these fields, so they must not change with the ring reset.
 
 ``registers`` synchronizes ``reg_req`` with a ``sync_bit``, performs the
 access once on its rising edge, and holds ``reg_ack`` high until ``reg_req``

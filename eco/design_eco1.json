@@ -78,15 +78,15 @@
     "plusargs": [
       "+test=workload",
       "+test=skew",
-      "+test=errors +then=header",
+      "+test=errors +then=header +and=short_copy",
       "+test=seq",
-      "+test=fec",
-      "+test=underrun",
+      "+test=fec +and=delay0",
+      "+test=underrun +and=restart",
       "+test=cr",
-      "+test=ring",
-      "+test=core_reset",
+      "+test=ring +and=ring_write",
+      "+test=core_reset +and=full_low",
       "+test=sdi_reset",
-      "+test=contention",
+      "+test=contention +and=full_delay",
       "+test=pool"
     ],
     "timescale": "1ns/1ps"

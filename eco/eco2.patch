@@ -96,7 +96,7 @@ diff -ruN a/rtl/iprx.sv b/rtl/iprx.sv
  
    // PATHS
    logic [1:0]        land_media_valid;
-@@ -513,6 +515,7 @@
+@@ -522,6 +524,7 @@
  
    // CLOCK RECOVERY
    logic [31:0] phase_error;
@@ -104,7 +104,7 @@ diff -ruN a/rtl/iprx.sv b/rtl/iprx.sv
  
    clock_recovery u_clock_recovery (
      .clk           (core_clk),
-@@ -524,6 +527,8 @@
+@@ -533,6 +536,8 @@
      .cfg_nominal   (cfg_cr_nominal),
      .cfg_kp_shift  (cfg_kp_shift),
      .cfg_ki_shift  (cfg_ki_shift),
@@ -113,7 +113,7 @@ diff -ruN a/rtl/iprx.sv b/rtl/iprx.sv
      .rec_valid     (rec_valid),
      .rec_fec       (rec_fec),
      .rec_frame_ok  (rec_frame_ok),
-@@ -531,7 +536,8 @@
+@@ -540,7 +545,8 @@
      .sdi_time      (sdi_time),
      .freq_word     (freq_word),
      .freq_update   (freq_update),
@@ -123,7 +123,7 @@ diff -ruN a/rtl/iprx.sv b/rtl/iprx.sv
    );
  
    // REGISTER RING
-@@ -582,6 +588,8 @@
+@@ -591,6 +597,8 @@
      .cfg_kp_shift        (cfg_kp_shift),
      .cfg_ki_shift        (cfg_ki_shift),
      .cfg_low_water       (cfg_low_water),
@@ -132,7 +132,7 @@ diff -ruN a/rtl/iprx.sv b/rtl/iprx.sv
      .rec_valid           (rec_valid),
      .ev_ignored          (ev_ignored),
      .ev_no_slot          (ev_no_slot),
-@@ -608,7 +616,8 @@
+@@ -617,7 +625,8 @@
      .rebuild_max_cycles  (rebuild_max_cycles),
      .phase_error         (phase_error),
      .freq_word           (freq_word),
@@ -224,7 +224,7 @@ diff -ruN a/tb/iprx_tb.sv b/tb/iprx_tb.sv
      wr_pending   = 1'b0;
      wr_until     = -1;
      for (int p = 0; p < 2; p++) begin
-@@ -798,6 +805,8 @@
+@@ -862,6 +869,8 @@
        cr_ni  = 0;
        cr_e   = 0;
        cr_q.delete();
@@ -233,7 +233,7 @@ diff -ruN a/tb/iprx_tb.sv b/tb/iprx_tb.sv
        core_flush_until = cyc + 12;
      end
    end
-@@ -892,7 +901,8 @@
+@@ -1007,7 +1016,8 @@
        first_underruns = exp_underruns;
        bench::chain_start();
        case (then_test)
@@ -243,7 +243,7 @@ diff -ruN a/tb/iprx_tb.sv b/tb/iprx_tb.sv
          default: begin
            $display("ERROR unknown test %s", then_test);
            $display("BENCH FAIL");
-@@ -1009,6 +1019,7 @@
+@@ -1127,6 +1137,7 @@
          R_CR_NOMINAL: return 'hFF_FFFF;
          R_CR_GAIN:    return 'h1F1F;
          R_LOW_WATER:  return 'h3FF;
@@ -251,7 +251,7 @@ diff -ruN a/tb/iprx_tb.sv b/tb/iprx_tb.sv
          default:      return 0;
        endcase
      endfunction
-@@ -1022,6 +1033,7 @@
+@@ -1140,6 +1151,7 @@
        sh_reg[R_CR_NOMINAL] = 'h80_0000;
        sh_reg[R_CR_GAIN]    = 'h1200;
        sh_reg[R_LOW_WATER]  = 128;
@@ -259,7 +259,7 @@ diff -ruN a/tb/iprx_tb.sv b/tb/iprx_tb.sv
      endfunction
  
      static function bit sh_cr_en();
-@@ -1099,7 +1111,8 @@
+@@ -1217,7 +1229,8 @@
        end else if (last_cyc != f.last) begin
          fail($sformatf("path %0d frame %0d (seq %0d) ended at %0d, planned %0d", p, d_idx[p], f.seq, last_cyc, f.last));
        end
@@ -269,7 +269,7 @@ diff -ruN a/tb/iprx_tb.sv b/tb/iprx_tb.sv
        d_busy[p] = 1'b0;
        d_idx[p]++;
      endfunction
-@@ -1177,14 +1190,66 @@
+@@ -1295,14 +1308,66 @@
        d_rprev[p] = r;
      endfunction
  
@@ -338,7 +338,7 @@ diff -ruN a/tb/iprx_tb.sv b/tb/iprx_tb.sv
          return;
        model_config_from_shadow();
        kind = ref_model::judged_kind(f);
-@@ -1613,6 +1678,7 @@
+@@ -1731,6 +1796,7 @@
          'h027: return "SLOT_ERRORS";
          'h028: return "STATUS";
          'h029: return "IGNORED_FRAMES";
@@ -346,7 +346,7 @@ diff -ruN a/tb/iprx_tb.sv b/tb/iprx_tb.sv
          default: return $sformatf("address %03h", addr);
        endcase
      endfunction
-@@ -1718,6 +1784,15 @@
+@@ -1836,6 +1902,15 @@
          end
          R_SLOT_ERR:
            check_value(name, v, 0, 0);
@@ -362,7 +362,7 @@ diff -ruN a/tb/iprx_tb.sv b/tb/iprx_tb.sv
          R_STATUS: begin
            int act;
            int play;
-@@ -1781,7 +1856,7 @@
+@@ -1899,7 +1974,7 @@
          plan_read(t, a);
        for (int a = 'h010; a <= 'h029; a++)
          plan_read(t, a);
@@ -371,7 +371,7 @@ diff -ruN a/tb/iprx_tb.sv b/tb/iprx_tb.sv
        plan_read(t, 'h00C);
        plan_read(t, 'h02C);
        plan_read(t, 'hFFF);
-@@ -1935,7 +2010,7 @@
+@@ -2053,7 +2128,7 @@
          q_read(a);
        q_read('h02A);
        q_read('h02F);
@@ -380,7 +380,7 @@ diff -ruN a/tb/iprx_tb.sv b/tb/iprx_tb.sv
        q_read('h031);
        q_read('h100);
        q_read('h800);
-@@ -1966,6 +2041,12 @@
+@@ -2084,6 +2159,12 @@
        end
        push_req(Q_IDLE, 0, 2, 0, -1);
        push_req(Q_MARK, 2, 0, 0, -1);
@@ -393,7 +393,7 @@ diff -ruN a/tb/iprx_tb.sv b/tb/iprx_tb.sv
        q_write(R_CONTROL, 'hFFFF_FFE3);
        q_read(R_CONTROL);
        q_write(R_CONTROL, 'h3);
-@@ -1975,11 +2056,11 @@
+@@ -2093,11 +2174,11 @@
        q_write('h010, 'h55);
        q_write(R_STATUS, 'hFFFF_FFFF);
        q_write('h00B, 'h1234);
@@ -407,7 +407,7 @@ diff -ruN a/tb/iprx_tb.sv b/tb/iprx_tb.sv
        q_read(R_STATUS);
        // a second request while one is outstanding is discarded
        push_req(Q_DOUBLE, 0, 0, 0, -1);
-@@ -2028,6 +2109,18 @@
+@@ -2163,6 +2244,18 @@
            q_read(R_FREQ);
            q_read(R_UNDERRUNS);
          end
@@ -426,7 +426,7 @@ diff -ruN a/tb/iprx_tb.sv b/tb/iprx_tb.sv
          30: begin
            q_read(R_FRAMES_A);
            push_req(Q_MARK, 0, 0, 0, -1);
-@@ -2747,6 +2840,77 @@
+@@ -2884,6 +2977,77 @@
        plan_dump(t_end);
        exp_underruns = 1;
      endfunction

@@ -87,6 +87,7 @@ package iprx_model;
   localparam int X_SDI     = 7;   // SDI reset released
   localparam int X_ANCHOR  = 8;   // playout given up on sequence value after a stall
   localparam int X_HOLD    = 9;   // SDI reset asserted, playout stopped
+  localparam int X_LOOSE   = 10;  // later segments may play or give up any packet
 
   localparam longint INF = 64'sh3FFF_FFFF_FFFF_FFFF;
 
@@ -171,6 +172,7 @@ package iprx_model;
     longint t_start;
     int     newest_j;
     longint t_end;
+    bit     loose;     // a full store decides when playout starts and what it gives up
   } seg_t;
 
   typedef struct {
@@ -234,6 +236,7 @@ package iprx_model;
   longint  m_rb_lat;
   longint  m_rb_len;
   longint  m_claim_t;          // last claim of the current segment
+  bit      m_loose;
   bit      m_unsure;           // counts of the copy in hand may or may not happen
 
   // Media slots while playout is stopped by an SDI reset
@@ -749,6 +752,7 @@ package iprx_model;
       s.t_start  = -1;
       s.newest_j = 0;
       s.t_end    = INF;
+      s.loose    = m_loose;
       c_segs.push_back(s);
       m_seg    = c_segs.size() - 1;
       m_active  = 1'b0;
@@ -812,6 +816,8 @@ package iprx_model;
         iplen += f.arg;
       if (f.mod == M_SIZE)
         iplen = f.arg - 14;
+      if (iplen < (kind == K_MEDIA ? MEDIA_BYTES : FEC_BYTES) - 14)
+        return 1'b0;
       if (f.len != 14 + iplen)
         return 1'b0;
       return f.len <= (kind == K_MEDIA ? MEDIA_SLOT : FEC_SLOT);
@@ -846,12 +852,22 @@ package iprx_model;
         return;
       end
       c = classify(p, f.seq, t);
+      // A copy of a claimed packet that playout may have passed is a
+      // duplicate or late, which changes only the counts.
+      if (c == (IN | BELOW) && claimed(p, f.seq)) begin
+        bit was;
+        was = m_unsure;
+        m_unsure = 1'b1;
+        cnt(p, C_DUP, t, t + LAT);
+        cnt(p, C_LATE, t, t + LAT);
+        m_unsure = was;
+        return;
+      end
       if (c != IN && c != BELOW && c != BEYOND) begin
         merr($sformatf("copy of %0d at %0d lies at a window edge", f.seq, t));
         c = IN;
       end
-      // Any media copy with frame_ok that is not beyond the window ends a run
-      // of beyond copies.
+      // A media copy with frame_ok in the window ends a run of copies outside it.
       if (c == IN) begin
         m_bcnt = 0;
         if (claimed(p, f.seq)) begin
@@ -878,13 +894,11 @@ package iprx_model;
           if (!hok)
             cnt(p, C_HERR, t, t + LAT);
         end
-      end else if (c == BELOW) begin
-        m_bcnt = 0;
-        cnt(p, C_LATE, t, t + LAT);
       end else begin
+        // Only a copy beyond the window resynchronizes at once on an empty store.
         m_bcnt++;
-        b = bound(p, t);
-        if (b == 2)
+        b = c == BEYOND ? bound(p, t) : 1;
+        if (b == 2 && m_bcnt < m_rc)
           merr($sformatf("slot binding unclear at %0d", t));
         if (m_bcnt >= m_rc || b == 0) begin
           cnt(p, C_RESYNC, t, t + LAT);
@@ -894,7 +908,7 @@ package iprx_model;
           if (!hok)
             cnt(p, C_HERR, t, t + LAT);
         end else begin
-          cnt(p, C_BEYOND, t, t + LAT);
+          cnt(p, c == BELOW ? C_LATE : C_BEYOND, t, t + LAT);
         end
       end
     endfunction
@@ -1143,6 +1157,8 @@ package iprx_model;
         end
         X_HOLD:
           hold_start(p, t);
+        X_LOOSE:
+          m_loose = 1'b1;
         X_SDI: begin
           m_hold = 1'b0;
           cnt(p, C_RESYNC, t, t + LAT);
@@ -1175,6 +1191,7 @@ package iprx_model;
       defaults();
       m_hold   = 1'b0;
       m_unsure = 1'b0;
+      m_loose  = 1'b0;
       c_segs.delete();
       c_anc.delete();
       c_sk.delete();
@@ -1264,8 +1281,11 @@ package iprx_model;
       if (!cl.exists(k))
         return 0;
       epoch = cl[k].epoch;
-      if (cl[k].maybe)
+      if (cl[k].maybe || segs[p][seg].loose)
         return -1;
+      // a packet claimed by a received copy is never given up
+      if (cl[k].by < 2)
+        return 1;
       j = (seq - segs[p][seg].base0) & 'hFFFF;
       give_up(anc[p], seg, j, lo, hi);
       if (cl[k].t_done < lo)
@@ -1389,10 +1409,10 @@ package iprx_model;
         p   = int'(k >> 44);
         seg = int'((k >> 16) & 'hFFF_FFFF);
         seq = int'(k & 'hFFFF);
-        if (seg >= seg_count || cl[k].maybe)
+        if (seg >= seg_count || cl[k].maybe || segs[p][seg].loose)
           continue;
         for (int q = 0; q < NPASS; q++) begin
-          if (seg >= segs[q].size() || segs[q][seg].base0 < 0)
+          if (seg >= segs[q].size() || segs[q][seg].base0 < 0 || segs[q][seg].loose)
             continue;
           give_up(anc[q], seg, (seq - segs[q][seg].base0) & 'hFFFF, lo, hi);
           if (lo > segs[q][seg].t_end)
@@ -1415,7 +1435,7 @@ package iprx_model;
     endfunction
 
     static function bit ambiguous(int seg, int seq);
-      return seg_amb.exists(ckey(0, seg, seq));
+      return seg_amb.exists(ckey(0, seg, seq)) || (seg < segs[0].size() && segs[0][seg].loose);
     endfunction
 
     // Content for the SDI check: epoch of the payload, or -1 for zero fill.

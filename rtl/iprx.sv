@@ -218,6 +218,8 @@ module iprx #(
   logic [127:0]      claimed;
   logic [127:0]      complete;
   logic [6:0]        head_offset;
+  logic              claims_landing;
+  logic              media_full;
   logic              resync;
   logic [31:0]       fec_valid;
   logic [31:0]       fec_row;
@@ -294,6 +296,8 @@ module iprx #(
     .claimed          (claimed),
     .complete         (complete),
     .head_offset      (head_offset),
+    .claims_landing   (claims_landing),
+    .media_full       (media_full),
     .resync           (resync),
     .fec_valid        (fec_valid),
     .fec_row          (fec_row),
@@ -458,6 +462,11 @@ module iprx #(
     .base_complete       (base_complete),
     .head_offset         (head_offset),
     .resync              (resync),
+    .claims_landing      (claims_landing),
+    .media_full          (media_full),
+    .rec_valid           (rec_valid),
+    .rec_fec             (rec_fec),
+    .rec_seq             (rec_seq),
     .advance             (advance),
     .release_valid       (release_valid),
     .release_slot        (release_slot),

@@ -33,6 +33,8 @@ module merge #(
   output logic [127:0]             claimed,
   output logic [127:0]             complete,
   output logic [6:0]               head_offset,
+  output logic                     claims_landing,    // a media claim waits for its data
+  output logic                     media_full,        // no media slot free besides the landing slots
   output logic                     resync,
   output logic [31:0]              fec_valid,
   output logic [31:0]              fec_row,
@@ -570,13 +572,13 @@ module merge #(
 
   // MEDIA RECORD
   logic [8:0] beyond_next;
-  logic [7:0] beyond_count;
+  logic [7:0] beyond_count;       // media copies outside the window in a row
   logic       media_ok;
   logic       media_open;
   logic       media_claim;
   logic       media_duplicate;
+  logic       media_outside;
   logic       media_late;
-  logic       media_beyond;
   logic       media_drop_beyond;
   logic       new_base;
 
@@ -586,11 +588,11 @@ module merge #(
   assign media_open        = media_ok & ~window_active;
   assign media_claim       = media_open | (media_ok & window_active & in_window & ~seq_claimed);
   assign media_duplicate   = media_ok & window_active & in_window & seq_claimed;
-  assign media_late        = media_ok & window_active & below;
-  assign media_beyond      = media_ok & window_active & beyond;
-  assign media_resync      = media_beyond & ((beyond_next >= {1'b0, cfg_resync_count})
-                                             | (media_unbound & ~|claims_waiting));
-  assign media_drop_beyond = media_beyond & ~media_resync;
+  assign media_outside     = media_ok & window_active & ~in_window;
+  assign media_late        = media_outside & below & ~media_resync;
+  assign media_resync      = media_outside & ((beyond_next >= {1'b0, cfg_resync_count})
+                                              | (beyond & media_unbound & ~|claims_waiting));
+  assign media_drop_beyond = media_outside & beyond & ~media_resync;
   assign new_base          = op_record & media_open;
 
   // FEC RECORD
@@ -667,9 +669,9 @@ module merge #(
         head_offset <= offset;
       end
 
-      if (resync_apply || (op_record && media_ok && (!window_active || in_window || below))) begin
+      if (resync_apply || (op_record && media_ok && !media_outside)) begin
         beyond_count <= '0;
-      end else if (op_record && media_drop_beyond && !beyond_next[8]) begin
+      end else if (op_record && media_outside && !media_resync && !beyond_next[8]) begin
         beyond_count <= beyond_next[7:0];
       end
     end
@@ -907,6 +909,9 @@ module merge #(
       end
     end
   end
+
+  assign claims_landing = |claims_waiting;
+  assign media_full     = ~claim_free;
 
   // CHECKS
   logic [4:0] operations;

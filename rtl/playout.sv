@@ -13,6 +13,12 @@ module playout (
   input  logic        base_complete,
   input  logic [6:0]  head_offset,
   input  logic        resync,
+  input  logic        claims_landing,      // a media claim waits for its data
+  input  logic        media_full,
+
+  input  logic [1:0]       rec_valid,
+  input  logic [1:0]       rec_fec,
+  input  logic [1:0][15:0] rec_seq,
 
   output logic        advance,
   output logic        release_valid,
@@ -59,6 +65,7 @@ module playout (
   localparam logic [7:0] LAST_WORD      = 8'(iprx_pkg::PAYLOAD_FIRST + iprx_pkg::PAYLOAD_WORDS - 1);
   localparam logic [7:0] PACKET_READS   = 8'(iprx_pkg::PAYLOAD_WORDS + 1);
   localparam logic [7:0] FILL_WORDS     = 8'(iprx_pkg::PAYLOAD_WORDS);
+  localparam logic [6:0] SPAN_OFFSET    = 7'(iprx_pkg::MEDIA_SLOTS - 3);   // window spans the whole store
 
   // RETURN TRACKING
   // Every read port answers exactly LATENCY cycles after the request, so a
@@ -119,6 +126,71 @@ module playout (
   assign read_retry = read_back & ret_miss;
   assign read_good  = read_back & ~ret_miss;
 
+  // STORE FULL
+  // The store counts as full once no media slot has been free for eight
+  // cycles. That leaves out the stale cycles around a pop, and the few cycles
+  // after an SDI reset before the resync frees the store.
+  logic       full_q;
+  logic [2:0] full_cycles;          // up to 7
+  logic       store_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full_q      <= 1'b0;
+      full_cycles <= 3'd0;
+      store_full  <= 1'b0;
+    end else begin
+      full_q <= media_full;
+      if (!full_q || resync) begin
+        full_cycles <= 3'd0;
+      end else if (full_cycles != 3'd7) begin
+        full_cycles <= full_cycles + 3'd1;
+      end
+      store_full <= (full_cycles == 3'd7) & full_q & ~resync;
+    end
+  end
+
+  // LANDING HOLD
+  // A copy of base claims in the loop one to three cycles after its rec_valid,
+  // and base_claimed shows the claim two cycles later. A give-up decided in
+  // between would still reach the loop after the claim, so the packet at base
+  // is held from the copy's rec_valid on, which is taken straight from the
+  // path flops for that reason. Base can move once before the claim, so the
+  // older arrivals are matched with base and base + 1. Once the claim shows,
+  // the hold lasts while any claim has yet to land.
+  logic [1:0]      arrival;         // media record in the previous cycle
+  logic [1:0][6:0] arrival_index;
+  logic [1:0]      base_now;
+  logic [1:0]      base_last;
+  logic [1:0]      base_near;
+  logic [1:0][6:0] near_offset;
+  logic [2:0]      near_history;
+  logic            landing_q;
+  logic            landing_hold;
+
+  for (genvar path = 0; path < 2; path++) begin : g_arrival
+    assign base_now[path]    = rec_valid[path] & ~rec_fec[path] & (rec_seq[path][6:0] == base[6:0]);
+    assign base_last[path]   = arrival[path] & (arrival_index[path] == base[6:0]);
+    assign near_offset[path] = arrival_index[path] - base[6:0];
+    assign base_near[path]   = arrival[path] & (near_offset[path][6:1] == 6'd0);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival       <= 2'b00;
+      arrival_index <= '0;
+      near_history  <= 3'd0;
+      landing_q     <= 1'b0;
+    end else begin
+      arrival       <= rec_valid & ~rec_fec;
+      arrival_index <= {rec_seq[1][6:0], rec_seq[0][6:0]};
+      near_history  <= {near_history[1:0], |base_near};
+      landing_q     <= claims_landing;
+    end
+  end
+
+  assign landing_hold = (|base_now) | (|base_last) | (|near_history) | (base_claimed & landing_q);
+
   // FRONT
   // The front finds the slot of the packet at base and advances base, one
   // packet ahead of the reads.
@@ -143,10 +215,13 @@ module playout (
   logic map_found;
   logic map_lost;
 
+  // A packet that is not complete is also given up once the window spans the
+  // whole store, so that playout does not go on with every slot taken.
   assign look_ready = (front_state == FRONT_LOOK) & ~advance & ~settle & ~next_valid
                     & issue_free & window_active & ~resync;
   assign look_play  = look_ready & base_complete;
-  assign look_fill  = look_ready & ~base_complete & (fifo_level < cfg_low_water);
+  assign look_fill  = look_ready & ~base_complete & ~landing_hold
+                    & ((fifo_level < cfg_low_water) | (head_offset >= SPAN_OFFSET) | store_full);
   assign map_found  = (front_state == FRONT_MAP) & map_back & ~map_ret_miss & map_ret_hit;
   assign map_lost   = (front_state == FRONT_MAP) & map_back & ~map_ret_miss & ~map_ret_hit;
 
@@ -188,7 +263,7 @@ module playout (
 
       case (front_state)
         FRONT_WAIT: begin
-          if (window_active & (head_offset >= cfg_playout_delay)) begin
+          if (window_active & (((head_offset >= cfg_playout_delay) & base_complete) | store_full)) begin
             front_state <= FRONT_LOOK;
           end
         end

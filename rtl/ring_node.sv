@@ -110,28 +110,28 @@ module ring_node #(
     .gclk        (field_clk)
   );
 
+  // The request fields have no reset, because the core can still run an
+  // access after the ring reset has asserted and must then see the request's
+  // own fields. They load only in IDLE or while capturing, never in reset.
+  always_ff @(posedge field_clk) begin
+    if (own_request && state == IDLE) begin
+      tag       <= stage_data[0][3:0];
+      reg_write <= (stage_data[0][15:12] == CMD_WRITE);
+    end
+    if (capturing && stage_valid[0]) begin
+      case (word_index)
+        2'd1:    address          <= stage_data[0];
+        2'd2:    reg_wdata[31:16] <= stage_data[0];
+        default: reg_wdata[15:0]  <= stage_data[0];
+      endcase
+    end
+  end
+
   always_ff @(posedge field_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag           <= '0;
-      reg_write     <= 1'b0;
-      address       <= '0;
-      reg_wdata     <= '0;
       response_data <= '0;
-    end else begin
-      if (own_request && state == IDLE) begin
-        tag       <= stage_data[0][3:0];
-        reg_write <= (stage_data[0][15:12] == CMD_WRITE);
-      end
-      if (capturing && stage_valid[0]) begin
-        case (word_index)
-          2'd1:    address          <= stage_data[0];
-          2'd2:    reg_wdata[31:16] <= stage_data[0];
-          default: reg_wdata[15:0]  <= stage_data[0];
-        endcase
-      end
-      if (take_ack) begin
-        response_data <= reg_rdata;
-      end
+    end else if (take_ack) begin
+      response_data <= reg_rdata;
     end
   end
 

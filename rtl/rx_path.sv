@@ -47,6 +47,8 @@ module rx_path (
   localparam logic [7:0]  FEC_LAST_WORD   = 8'(iprx_pkg::FEC_SLOT_WORDS - 1);
   localparam logic [15:0] MEDIA_UDP_LEN   = 16'd1404;
   localparam logic [15:0] FEC_UDP_LEN     = 16'd1420;
+  localparam logic [15:0] MEDIA_IP_LEN    = 16'd1424;
+  localparam logic [15:0] FEC_IP_LEN      = 16'd1440;
 
   // INPUT REGISTER
   // The MAC signals are registered at the port before any logic, and the
@@ -135,6 +137,8 @@ module rx_path (
   logic        eth_ok;
   logic        proto_ok;
   logic [16:0] length_target;   // IPv4 total length + 13, the offset of the last byte
+  logic        media_length_ok; // IPv4 total length covers a media datagram
+  logic        fec_length_ok;
   logic [15:0] udp_length;
   logic        rtp_ok;
   logic [15:0] rtp_seq;
@@ -336,15 +340,17 @@ module rx_path (
 
   always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
-      length_target <= 17'd0;
-      udp_length    <= 16'd0;
-      rtp_ok        <= 1'b0;
-      rtp_seq       <= 16'd0;
-      rtp_timestamp <= 32'd0;
-      snbase        <= 16'd0;
-      format_ok     <= 1'b0;
-      fec_fields_ok <= 1'b0;
-      hold          <= 16'd0;
+      length_target   <= 17'd0;
+      media_length_ok <= 1'b0;
+      fec_length_ok   <= 1'b0;
+      udp_length      <= 16'd0;
+      rtp_ok          <= 1'b0;
+      rtp_seq         <= 16'd0;
+      rtp_timestamp   <= 32'd0;
+      snbase          <= 16'd0;
+      format_ok       <= 1'b0;
+      fec_fields_ok   <= 1'b0;
+      hold            <= 16'd0;
     end else begin
       udp_length    <= udp_length_next;
       rtp_ok        <= rtp_ok_next;
@@ -356,7 +362,9 @@ module rx_path (
       if (beat) begin
         hold <= data[63:48];
         if (beat_index == 8'd2) begin
-          length_target <= {1'b0, data[7:0], data[15:8]} + 17'd13;
+          length_target   <= {1'b0, data[7:0], data[15:8]} + 17'd13;
+          media_length_ok <= {data[7:0], data[15:8]} >= MEDIA_IP_LEN;
+          fec_length_ok   <= {data[7:0], data[15:8]} >= FEC_IP_LEN;
         end
       end
     end
@@ -426,14 +434,18 @@ module rx_path (
   logic        header_ok_now;
   logic        udp_ok_now;
   logic        length_ok_now;
+  logic        datagram_ok_now;
   logic        cut_now;
   logic        record_clk;
 
-  assign length_ok_now = length_target == {6'd0, beat_index, last_byte};
-  assign cut_now       = cut | (primary & primary_cut) | (has_tail & tail_cut);
-  assign frame_ok_now  = ~in_user & length_ok_now & ~cut_now;
-  assign udp_ok_now    = udp_length_next == (kind_fec ? FEC_UDP_LEN : MEDIA_UDP_LEN);
-  assign header_ok_now = udp_ok_now & rtp_ok_next & (kind_fec ? fec_fields_ok_next : format_ok_next);
+  // A total length below a whole datagram would leave the previous packet's
+  // words in the slot, so such a copy fails frame_ok.
+  assign length_ok_now   = length_target == {6'd0, beat_index, last_byte};
+  assign datagram_ok_now = kind_fec ? fec_length_ok : media_length_ok;
+  assign cut_now         = cut | (primary & primary_cut) | (has_tail & tail_cut);
+  assign frame_ok_now    = ~in_user & length_ok_now & datagram_ok_now & ~cut_now;
+  assign udp_ok_now      = udp_length_next == (kind_fec ? FEC_UDP_LEN : MEDIA_UDP_LEN);
+  assign header_ok_now   = udp_ok_now & rtp_ok_next & (kind_fec ? fec_fields_ok_next : format_ok_next);
 
   clock_gate u_record_gate (
     .clk         (clk),

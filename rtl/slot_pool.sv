@@ -433,4 +433,8 @@ module slot_pool (
   assert property (@(posedge clk) disable iff (!rst_n) !(claim_pop && (claim_block || !claim_free)));
   assert property (@(posedge clk) disable iff (!rst_n) none_bound == (media_bound == '0));
 
+  // Playout never gives up a packet whose claiming copy has yet to land, so
+  // such a copy always finds its packet kept.
+  assert property (@(posedge clk) disable iff (!rst_n) !(finish_q && finish_record_q && !finish_keep_q));
+
 endmodule

@@ -69,13 +69,15 @@ modes = ["func"]
 from = ["core_rst_n", "sdi_rst_n", "ring_rst_n"]
 reason = "each reset reaches only reset_sync chains, which release it on the second edge of their clock"
 
-# Register access: the ring node holds address, write data and the write
-# flag stable from the request until the acknowledge, and the core side
-# holds the read data stable from its acknowledge until the next request.
+# Register access: the ring node loads address, write data and the write
+# flag before it raises the request and keeps them out of the ring reset, so
+# they stay stable until the core's access even when a ring reset lands in
+# mid-request. The core side holds the read data stable from its acknowledge
+# until the next request.
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.address", "u_ring_node.reg_wdata", "u_ring_node.reg_write"]
-reason = "held stable while the request is high; the core samples them on the synchronized request"
+reason = "loaded before the request rises, changed only while no request is pending, and not cleared by the ring reset, so a ring reset in mid-request leaves them stable until the core's access; the core samples them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

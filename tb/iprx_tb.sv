@@ -565,6 +565,8 @@ module iprx_tb;
   localparam int Q_MARK      = 10;  // bench bookkeeping
   localparam int Q_UND       = 11;  // underruns seen so far
   localparam int Q_WAITSEQ   = 12;  // wait until the SDI output reaches a packet
+  localparam int Q_PEEK      = 13;  // read and keep the value for a plan's own checks
+  localparam int Q_RWRITE    = 14;  // write with a ring reset in mid-request
 
   typedef struct {
     int     kind;
@@ -757,6 +759,68 @@ module iprx_tb;
         end
         Q_MARK:
           bench::mark(r.addr);
+        Q_PEEK: begin
+          int     st;
+          longint v;
+          ring_tag = (ring_tag + 1) & 15;
+          ring_request(bench::req_frame(1, ring_tag, r.addr, 0), 1, st, v);
+          if (st == 0)
+            peek_v[int'(r.data)] = v;
+        end
+        Q_RWRITE: begin
+          rframe_t f;
+          longint  held [int];
+          bench::write_pre(r.addr);
+          for (int a = R_CONTROL; a <= R_LOW_WATER; a++)
+            held[a] = sh_reg[a];
+          ring_tag = (ring_tag + 1) & 15;
+          f.w    = bench::req_frame(2, ring_tag, r.addr, r.data);
+          f.pass = 1'b0;
+          tx_q.push_back(f);
+          do begin
+            @(posedge ring_clk);
+            #(0.2);
+          end while (tx_pos != 4);
+
+          // The node raises reg_req at the third ring_clk edge after the last
+          // word, and the core runs the access two or three core_clk edges
+          // later, so 15 ns after that edge falls in mid-request.
+          repeat (3)
+            @(posedge ring_clk);
+          #(15.0);
+          ring_rst_n = 1'b0;
+          repeat (5)
+            @(posedge ring_clk);
+          pass_q.delete();
+          tx_q.delete();
+          #(0.05);
+          ring_rst_n = 1'b1;
+          repeat (4)
+            @(posedge ring_clk);
+
+          // every RW register holds its old value or exactly the written one
+          for (int a = R_CONTROL; a <= R_LOW_WATER; a++) begin
+            int     st;
+            longint v;
+            longint m;
+            m = bench::reg_mask(a);
+            ring_tag = (ring_tag + 1) & 15;
+            ring_request(bench::req_frame(1, ring_tag, a, 0), 1, st, v);
+            if (st != 0)
+              continue;
+            if ((v & m) == (held[a] & m))
+              continue;
+            if (a == r.addr && (v & m) == (r.data & m)) begin
+              sh_reg[a] = r.data & m;
+              bench::note($sformatf("%s written across the ring reset", bench::reg_name(a)));
+            end else begin
+              bench::fail($sformatf("%s reads %h after a ring reset during a write of %h to %s, held %h",
+                                    bench::reg_name(a), v, r.data, bench::reg_name(r.addr), held[a]));
+            end
+          end
+          bench::write_post(r.addr, sh_reg[r.addr], 0, 0, -1);
+          rwrite_done++;
+        end
         Q_UND:
           if (und_c.size() != r.data)
             bench::fail($sformatf("%0d underruns seen, expected %0d", und_c.size(), r.data));
@@ -826,6 +890,47 @@ module iprx_tb;
     end
   end
 
+`ifdef IPRX_RING_PROBE
+  // RING REQUEST FIELDS
+  // The core samples the node's address, write flag and data at its access,
+  // so they must hold from the rising request until then, ring reset or not.
+  // This reaches inside the design, so it is built only on request.
+  logic [15:0] probe_address;
+  logic        probe_write;
+  logic [31:0] probe_wdata;
+  bit          probe_armed;
+  int          probe_mid;          // ring resets between a rising request and its access
+  int          probe_checked;
+
+  initial begin
+    probe_armed   = 1'b0;
+    probe_mid     = 0;
+    probe_checked = 0;
+  end
+
+  always @(posedge dut.u_ring_node.reg_req) begin
+    probe_address = dut.u_ring_node.address;
+    probe_write   = dut.u_ring_node.reg_write;
+    probe_wdata   = dut.u_ring_node.reg_wdata;
+    probe_armed   = 1'b1;
+  end
+
+  always @(negedge ring_rst_n)
+    if (probe_armed)
+      probe_mid++;
+
+  always @(posedge core_clk)
+    if (probe_armed && core_rst_n && dut.u_registers.req_seen && !dut.u_registers.reg_ack) begin
+      probe_armed = 1'b0;
+      probe_checked++;
+      if (dut.u_ring_node.address !== probe_address || dut.u_ring_node.reg_write !== probe_write ||
+          dut.u_ring_node.reg_wdata !== probe_wdata)
+        bench::fail($sformatf("core access with address %h, write %b, data %h; the request carried %h, %b, %h",
+                              dut.u_ring_node.address, dut.u_ring_node.reg_write, dut.u_ring_node.reg_wdata,
+                              probe_address, probe_write, probe_wdata));
+    end
+`endif
+
   // TEST PLANS
   real    P;                  // core cycles per media packet
   longint T0;                 // first frame
@@ -846,6 +951,13 @@ module iprx_tb;
   // SDI RESET
   longint sdi_rel[$];
 
+  // CHAINED PLANS
+  string  and_test;
+  longint peek_v [int];       // values read for a plan's own checks, by slot
+  bit     loose;              // the plan decides its own underrun and counter checks
+  int     loose_sent;         // media packets of the loose plan
+  int     rwrite_done;
+
   // MAIN
   initial begin : main
     longint v;
@@ -862,6 +974,9 @@ module iprx_tb;
     prate = '{0, 0};
     pdly_default = '{0, 0};
     stall_t = 0;
+    loose = 1'b0;
+    loose_sent = 0;
+    rwrite_done = 0;
 
     case (test)
       "workload":   bench::plan_workload();
@@ -887,6 +1002,8 @@ module iprx_tb;
     acts.sort() with (item.t * 1024 + item.order);
     ctl.sort() with (item.t_lo);
     bench::mark_cuts();
+    if ($value$plusargs("and=%s", and_test))
+      bench::plan_and(and_test);
     ref_model::evaluate();
     if ($test$plusargs("model"))
       ref_model::summary(0);
@@ -952,6 +1069,7 @@ module iprx_tb;
       endcase
     end
     wait_cycle(t_end);
+    bench::and_checks();
     bench::final_checks();
     $display("NOTE  %0d SDI words checked, %0d underruns, %0d stall cycles, %0d reference copies, %0d freq_update pulses",
              words_checked, und_c.size(), stall_cycles, cr_used, cr_pulses);
@@ -1979,8 +2097,25 @@ module iprx_tb;
       push_req(Q_PASSED, 0, 0, 0, -1);
     endfunction
 
+    static function void peek_group(int k);
+      push_req(Q_PEEK, R_STATUS, 8 * k, 0, -1);
+      push_req(Q_PEEK, R_PLAYED_A, 8 * k + 1, 0, -1);
+      push_req(Q_PEEK, R_PLAYED_B, 8 * k + 2, 0, -1);
+      push_req(Q_PEEK, R_FILLED, 8 * k + 3, 0, -1);
+      push_req(Q_PEEK, 'h017, 8 * k + 4, 0, -1);
+      push_req(Q_PEEK, 'h018, 8 * k + 5, 0, -1);
+    endfunction
+
     static function void run_hook(int id);
       case (id)
+        50: begin
+          push_req(Q_RWRITE, R_CONTROL, 'h3, 0, -1);
+          push_req(Q_RWRITE, R_CR_NOMINAL, 'h81_2345, 0, -1);
+          q_read(R_CONTROL);
+          q_read(R_CR_NOMINAL);
+        end
+        60, 61, 62:
+          peek_group(id - 60);
         1: begin
           // the stall shows as fill, base stays at the lost packet
           push_req(Q_UND, 0, 1, 0, -1);
@@ -2294,19 +2429,21 @@ module iprx_tb;
       plan_counters(tp(34 + 6) + 300);
       plan_counters(tp(34 + 44) + 300);
       plan_counters(tp(34 + 64) + 300);
-      // epoch 3 restarts far behind: late copies
+      // epoch 3 restarts far behind: resync after RESYNC_COUNT late copies
       s3 = (s2 + 66 - 30000) & 'hFFFF;
       t  = real'(tp(100));
       plan_stream(3, s3, 32'h7000_0000, 0, 20, t, P, 1'b1, 20000, 0);
       plan_counters(tp(100 + 18) + 300);
-      // epoch 4 far ahead with no slot bound: resync on its first copy
-      s4 = (s2 + 66 + 10000) & 'hFFFF;
-      t  = real'(tp(120));
+      // epoch 4 is 10,000 numbers past epoch 3, so beyond its window, and
+      // comes once epoch 3 has played out with no slot bound: resync on its
+      // first copy
+      s4 = (s3 + 20 + 10000) & 'hFFFF;
+      t  = real'(tp(145));
       plan_stream(4, s4, 32'h8000_0000, 0, 24, t, P, 1'b1, 20000, 0);
-      plan_counters(tp(120 + 4) + 300);
-      t_end = tp(144) + 3000;
+      plan_counters(tp(145 + 4) + 300);
+      t_end = tp(169) + 3000;
       plan_dump(t_end);
-      exp_underruns = 2;
+      exp_underruns = 3;
     endfunction
 
     // FEC
@@ -2695,6 +2832,194 @@ module iprx_tb;
         if (last_read['h017] == 0)
           fail("NO_SLOT_DISCARDS reads 0 after the long SDI reset");
       end
+    endfunction
+
+    // CHAINED PLANS
+    // A plan named by +and= runs after the first one has ended, from a
+    // resync, with both paths 2 cycles apart.
+    static function void plan_and(string name);
+      longint t0;
+      t0 = t_end + 4000;
+      pdly_default = '{0, 2};
+      pdly[0].delete();
+      pdly[1].delete();
+      prate = '{0, 0};
+      case (name)
+        "full_delay": plan_full_delay(t0);
+        "full_low":   plan_full_low(t0);
+        "restart":    plan_restart(t0);
+        "short_copy": plan_short_copy(t0);
+        "delay0":     plan_delay0(t0);
+        "ring_write": plan_ring_write(t0);
+        default: begin
+          $display("ERROR unknown test %s", name);
+          errors++;
+        end
+      endcase
+      ref_model::schedule();
+      acts.sort() with (item.t * 1024 + item.order);
+      ctl.sort() with (item.t_lo);
+    endfunction
+
+    // Registers that the chained plans depend on; the stream starts 2,500 cycles after t0.
+    static function longint chain_begin(longint t0, int delay, int low_water, int resync_count);
+      plan_write(t0, R_CONTROL, 'h13);
+      plan_write(t0 + 300, R_MEDIA_PORT, 20000);
+      plan_write(t0 + 600, R_FORMAT, 0);
+      plan_write(t0 + 900, R_RESYNC_CNT, resync_count);
+      plan_write(t0 + 1200, R_LOW_WATER, low_water);
+      plan_write(t0 + 1500, R_DELAY, delay);
+      return t0 + 2500;
+    endfunction
+
+    static function longint tq(longint t1, real n);
+      return t1 + longint'(n * P);
+    endfunction
+
+    // FULL STORE
+    // When and how the design leaves a full store is its own choice, so any
+    // packet of these plans may be played or given up, and the checks are on
+    // the outcome: the stream plays in order with no further register write.
+    static function void plan_full_delay(longint t0);
+      longint t1;
+      t1 = chain_begin(t0, 82, 128, 8);
+      ref_model::add_ctl(X_LOOSE, t0 - 1, t0 - 1, 0);
+      loose      = 1'b1;
+      loose_sent = 90;
+      plan_stream(16, 16000, 32'h1600_0000, 0, 90, real'(t1), P, 1'b0, 20000, 0);
+      plan_hook(t1 - 400, 60);
+      plan_hook(tq(t1, 88.0), 61);
+      // the store drains after the last packet
+      t_end = tq(t1, 160.0);
+      plan_hook(t_end - 1000, 62);
+    endfunction
+
+    static function void plan_full_low(longint t0);
+      longint t1;
+      t1 = chain_begin(t0, 20, 0, 4);
+      ref_model::add_ctl(X_LOOSE, t0 - 1, t0 - 1, 0);
+      loose      = 1'b1;
+      loose_sent = 150;
+      lose_both(17, 17040);
+      plan_stream(17, 17000, 32'h1700_0000, 0, 150, real'(t1), P, 1'b0, 20000, 0);
+      plan_hook(t1 - 400, 60);
+      plan_hook(tq(t1, 128.0), 61);
+      t_end = tq(t1, 150.0) + 3000;
+      plan_hook(t_end - 1000, 62);
+    endfunction
+
+    // RESTART BEHIND BASE
+    static function void plan_restart(longint t0);
+      longint t1;
+      int     s2;
+      t1 = chain_begin(t0, 40, 128, 8);
+      plan_stream(18, 18000, 32'h1800_0000, 0, 80, real'(t1), P, 1'b0, 20000, 0);
+      s2 = (18000 + 80 - 29864) & 'hFFFF;
+      plan_stream(19, s2, 32'h1900_0000, 0, 100, real'(tq(t1, 80.0)), P, 1'b0, 20000, 0);
+      plan_counters(tq(t1, 90.0) + 300);
+      t_end = tq(t1, 180.0) + 3000;
+      plan_dump(t_end);
+      exp_underruns += 2;
+    endfunction
+
+    // COPIES SHORTER THAN THEIR DATAGRAM
+    // A's copy of 23 and A's row FEC datagram of 30 to 39 are 471 bytes long
+    // with a matching IPv4 total length. B's whole copies follow 200 cycles
+    // later. Only the row can rebuild 35, because its column FEC datagram is
+    // lost on both paths.
+    static function void plan_short_copy(longint t0);
+      longint t1;
+      int     e;
+      int     s0;
+      e  = 20;
+      s0 = 20000;
+      t1 = chain_begin(t0, 20, 128, 8);
+      lose_both(e, s0 + 23);
+      ref_model::add_frame(0, K_MEDIA, e, s0 + 23, 20000, 0, tq(t1, 23.0), M_SIZE, 471, 0);
+      ref_model::add_frame(1, K_MEDIA, e, s0 + 23, 20000, 0, tq(t1, 23.0) + 200, M_NONE, 0, 0);
+      lose_both(e, s0 + 35);
+      for (int p = 0; p < 2; p++) begin
+        flost[p][fkey(e, K_ROW, s0 + 30)] = 1'b1;
+        flost[p][fkey(e, K_COL, s0 + 5)]  = 1'b1;
+      end
+      ref_model::add_frame(0, K_ROW, e, s0 + 30, 20004, 0, tq(t1, 39.0) + 181, M_SIZE, 471, 0);
+      ref_model::add_frame(1, K_ROW, e, s0 + 30, 20004, 0, tq(t1, 39.0) + 381, M_NONE, 0, 0);
+      plan_stream(e, s0, 32'h2000_0000, 0, 60, real'(t1), P, 1'b1, 20000, 0);
+      plan_counters(tq(t1, 45.0) + 300);
+      t_end = tq(t1, 60.0) + 3000;
+      plan_dump(t_end);
+      exp_underruns += 1;
+    endfunction
+
+    // PLAYOUT_DELAY 0
+    static function void plan_delay0(longint t0);
+      longint t1;
+      t1 = chain_begin(t0, 0, 128, 8);
+      pdly_default[1] = 697;
+      // The sender runs 1.5% fast, so that no packet reaches the SDI FIFO
+      // close to the earliest time at which it could be given up. B's copies
+      // may come before or after playout has passed their packet, so the
+      // path skew is not read.
+      plan_stream(21, 21000, 32'h2100_0000, 0, 12, real'(t1), P - 10.0, 1'b0, 20000, 0);
+      t_end = tq(t1, 12.0) + 3000;
+      plan_counters(t_end);
+      exp_underruns += 1;
+    endfunction
+
+    // RING RESET DURING A WRITE
+    static function void plan_ring_write(longint t0);
+      plan_hook(t0, 50);
+      t_end = t0 + 8000;
+      plan_dump(t_end);
+    endfunction
+
+    // Outcome of a chained plan. A full store plan is judged from the reads
+    // before its stream, near its end and at the end of the run.
+    static function void and_checks();
+      longint played [3];
+      if (test == "ring" && and_test == "ring_write") begin
+`ifdef IPRX_RING_PROBE
+        if (probe_mid < 2)
+          fail($sformatf("plan: %0d of 2 ring resets fell in mid-request", probe_mid));
+        note($sformatf("%0d core accesses checked against the request fields", probe_checked));
+`else
+        note("request fields not probed; build with IPRX_RING_PROBE defined to check them");
+`endif
+        if (rwrite_done != 2)
+          fail($sformatf("%0d of 2 writes with a ring reset done", rwrite_done));
+      end
+      if (!loose)
+        return;
+      for (int k = 0; k < 3; k++) begin
+        if (!peek_v.exists(8 * k) || !peek_v.exists(8 * k + 1) || !peek_v.exists(8 * k + 2)) begin
+          fail($sformatf("full store plan: read group %0d missing", k));
+          return;
+        end
+        played[k] = peek_v[8 * k + 1] + peek_v[8 * k + 2];
+      end
+      note($sformatf("full store plan: played %0d near the end, %0d at the end of %0d sent, FILLED %0d, NO_SLOT_DISCARDS %0d, RESYNCS %0d, STATUS %h",
+                     played[1] - played[0], played[2] - played[0], loose_sent, peek_v[19] - peek_v[3],
+                     peek_v[20] - peek_v[4], peek_v[21] - peek_v[5], peek_v[16]));
+      for (int k = 1; k < 3; k++)
+        if (peek_v[8 * k][31:30] != 2'b11)
+          fail($sformatf("full store plan: STATUS reads %h, window active and playing expected", peek_v[8 * k]));
+      if (peek_v[21] != peek_v[5])
+        fail($sformatf("full store plan: RESYNCS went from %0d to %0d", peek_v[5], peek_v[21]));
+      if (and_test == "full_delay") begin
+        // the whole stream has drained by the end, a few discards aside
+        if (played[2] - played[0] < loose_sent - 6)
+          fail($sformatf("full store plan: %0d of %0d packets played", played[2] - played[0], loose_sent));
+      end else begin
+        // 40 packets before the lost one, and from the full store at packet
+        // 106 on about one a packet time
+        if (played[1] - played[0] < 54)
+          fail($sformatf("full store plan: %0d packets played by packet 128", played[1] - played[0]));
+        if (played[2] - played[1] < 14)
+          fail($sformatf("full store plan: %0d packets played in the last 22 packet times", played[2] - played[1]));
+      end
+      // underruns come from stalls whose number is the design's choice
+      if (und_c.size() >= exp_underruns)
+        exp_underruns = und_c.size();
     endfunction
 
   endclass

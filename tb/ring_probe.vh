@@ -1,0 +1,1 @@
+`define IPRX_RING_PROBE
