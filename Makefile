@@ -71,7 +71,7 @@ ring-probe-fail:
 	bash scripts/ring_probe/ring_probe.sh reset
 
 # PROOFS
-# Mutants 16 and 111 of the sign-off's draw change no output.
+# Mutants 16 and 112 of the sign-off's draw change no output.
 proofs:
 	bash scripts/proofs/prove.sh
 

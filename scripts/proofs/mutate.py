@@ -37,7 +37,7 @@ MUTANTS = {
     end
 """),
     ]),
-    # Mutant 111: clock recovery's copy of cfg_enable loses its reset.
+    # Mutant 112: clock recovery's copy of cfg_enable loses its reset.
     "clock_recovery_lost.sv": ("clock_recovery.sv", [
         ("module clock_recovery (", "module clock_recovery_lost ("),
         ("      enable_q       <= 1'b0;\n", ""),

@@ -27,12 +27,12 @@ done
 # the argument needs, whose output is high where their outputs differ.
 declare -A files top expected
 files[16]="rtl/reset_sync.sv rtl/sync_bit.sv rtl/gray_sync.sv MUTANTS/sync_bit_lost.sv MUTANTS/gray_sync_lost.sv"
-files[111]="tb/cell_models.v rtl/clock_gate.sv rtl/reset_sync.sv rtl/clock_recovery.sv MUTANTS/clock_recovery_lost.sv"
-proofs="16 111"
+files[112]="tb/cell_models.v rtl/clock_gate.sv rtl/reset_sync.sv rtl/clock_recovery.sv MUTANTS/clock_recovery_lost.sv"
+proofs="16 112"
 case $broken in
   '')     ;;
   reader) proofs=16 ;;
-  update) proofs=111 ;;
+  update) proofs=112 ;;
   *) fail "unknown broken case $broken (reader, update)" ;;
 esac
 [ -z "$broken" ] || work=$work/broken-$broken

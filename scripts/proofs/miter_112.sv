@@ -1,4 +1,4 @@
-module miter_111 (
+module miter_112 (
   input logic             clk,
   input logic             arst_n,
   input logic             sdi_up,
