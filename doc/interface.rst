@@ -574,8 +574,9 @@ Counters are 32 bits, wrap, and clear only at core reset.
      - RW
      - 128
      - bits 9:0, FIFO words; a give-up leaves no underrun at the rated
-       clocks only from 16 on, because with fewer the FIFO runs empty
-       before the given-up packet's zero words reach it
+       clocks from 14 on, because the FIFO drains 10 to 12 more words
+       before the given-up packet's zero words reach it; 14 leaves one or
+       two words in hand and 16 three or four
    * - 0x010
      - ``FRAMES_A``
      - RO

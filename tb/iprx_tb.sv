@@ -2429,10 +2429,17 @@ module iprx_tb;
       plan_counters(tp(34 + 6) + 300);
       plan_counters(tp(34 + 44) + 300);
       plan_counters(tp(34 + 64) + 300);
-      // epoch 3 restarts far behind: resync after RESYNC_COUNT late copies
+      // epoch 3 restarts far behind: resync after RESYNC_COUNT late copies.
+      // Its packet 10 is given up while the rebuild still runs, as in epoch 2.
+      // No resync comes before epoch 4, so the slot must be freed when the
+      // rebuild ends.
       s3 = (s2 + 66 - 30000) & 'hFFFF;
       t  = real'(tp(100));
+      lose_both(3, s3 + 10);
+      for (int p = 0; p < 2; p++)
+        flost[p][fkey(3, K_ROW, s3 + 10)] = 1'b1;
       plan_stream(3, s3, 32'h7000_0000, 0, 20, t, P, 1'b1, 20000, 0);
+      ref_model::add_frame(0, K_ROW, 3, s3 + 10, 20004, 0, tp(100 + 10) + longint'(14.2 * P), M_NONE, 0, 0);
       plan_counters(tp(100 + 18) + 300);
       // epoch 4 is 10,000 numbers past epoch 3, so beyond its window, and
       // comes once epoch 3 has played out with no slot bound: resync on its
