@@ -79,6 +79,7 @@ proofs:
 proofs-fail:
 	bash scripts/proofs/prove.sh --broken reader
 	bash scripts/proofs/prove.sh --broken update
+	bash scripts/proofs/prove.sh --broken capture
 
 # ECO
 # The frozen sources stay as they are. Each ECO revision is built as a copy

@@ -44,9 +44,25 @@ MUTANTS = {
         ("      enable_q    <= cfg_enable;\n", ""),
         ("  // CHECKS", "  always_ff @(posedge clk)\n    enable_q <= cfg_enable;\n\n  // CHECKS"),
     ]),
+    # Mutant 34: the arrival log's return valid is stuck at 1, reset included.
+    "merge_tables_lost.sv": ("merge_tables.sv", [
+        ("module merge_tables #(", "module merge_tables_lost #("),
+        ("""  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      log_ret_valid <= 1'b0;
+    end else begin
+      log_ret_valid <= log_stage[1];
+    end
+  end
+""", "  assign log_ret_valid = 1'b1;\n"),
+    ]),
+    "merge_lost.sv": ("merge.sv", [
+        ("module merge #(", "module merge_lost #("),
+        ("  merge_tables #(", "  merge_tables_lost #("),
+    ]),
 }
 
-# Bad inputs: a lost reset that does show at the outputs.
+# Bad inputs: a change that does show at the outputs.
 BROKEN = {
     # The reader of the synchronizer also loses its reset, so it loads the
     # old pointer in the edge after an asynchronous reset.
@@ -61,6 +77,11 @@ BROKEN = {
         ("      freq_update    <= 1'b0;\n", ""),
         ("      freq_update <= step[STEP_WORD] | nominal_reload;\n", ""),
         ("  // CHECKS", "  always_ff @(posedge clk)\n    freq_update <= step[STEP_WORD] | nominal_reload;\n\n  // CHECKS"),
+    ]),
+    # The arrival log also loads outside its returns, so the extra skew
+    # samples see a log entry that the RTL never takes.
+    "capture": ("merge_tables_lost.sv", [
+        (".enable      ((log_stage[1]) | ~rst_n),", ".enable      (1'b1),"),
     ]),
 }
 

@@ -5,6 +5,7 @@ root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 here=$root/scripts/proofs
 work=$root/build/proofs
 broken=
+chosen=
 
 fail() {
   printf '%-5s %-22s %s\n' FAIL proofs "$*"
@@ -14,26 +15,54 @@ fail() {
 while [ $# -gt 0 ]; do
   case $1 in
     --broken) broken=$2; shift 2 ;;
-    *) fail "unknown argument $1 (--broken CASE)" ;;
+    [0-9]*) chosen="$chosen $1"; shift ;;
+    *) fail "unknown argument $1 (--broken CASE or mutant numbers)" ;;
   esac
 done
 
 for tool in yosys yosys-abc python3 timeout; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
+sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+[ -d "$sram" ] || fail "no SRAM models in $sram"
 
 # PROOFS
 # Each proof is a miter of the RTL and its mutant in the surroundings that
 # the argument needs, whose output is high where their outputs differ.
-declare -A files top expected
+declare -A files cuts
 files[16]="rtl/reset_sync.sv rtl/sync_bit.sv rtl/gray_sync.sv MUTANTS/sync_bit_lost.sv MUTANTS/gray_sync_lost.sv"
 files[112]="tb/cell_models.v rtl/clock_gate.sv rtl/reset_sync.sv rtl/clock_recovery.sv MUTANTS/clock_recovery_lost.sv"
-proofs="16 112"
+files[34]="tb/cell_models.v SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+  SRAM/RM_IHPSG13_1P_256x16_c2_bm_bist.v rtl/iprx_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/sram_256x32.sv
+  rtl/sram_256x16.sv rtl/slot_search.sv rtl/slot_pool.sv rtl/landing_queue.sv rtl/fec_table.sv rtl/merge_tables.sv
+  rtl/merge.sv MUTANTS/merge_tables_lost.sv MUTANTS/merge_lost.sv"
+
+# Mutant 34 is bounded to the arrival log and the skew logic. The log read
+# request, its arrival time and the log SRAM's read data become free inputs
+# shared by both copies. read_slang keeps the kit's SRAM models, which are
+# cell definitions, as black boxes, and the cut removes them.
+cuts[34]="cutpoint -undef -blackbox
+cutpoint -undef w:u_kept.table_log_read w:u_kept.table_log w:u_lost.table_log_read w:u_lost.table_log
+connect -nomap -unset u_kept.table_log_read
+connect -nomap -unset u_kept.table_log
+connect -nomap -unset u_kept.u_tables.log_rdata
+connect -nomap -unset u_lost.table_log_read
+connect -nomap -unset u_lost.table_log
+connect -nomap -unset u_lost.u_tables.log_rdata
+connect -nomap -set u_lost.table_log_read u_kept.table_log_read
+connect -nomap -set u_lost.table_log u_kept.table_log
+connect -nomap -set u_lost.u_tables.log_rdata u_kept.u_tables.log_rdata
+setundef -undriven -anyseq
+check -assert"
+
+# Mutant 34 is left out of the default run because its proof is undecided.
+proofs=${chosen:-16 112}
 case $broken in
-  '')     ;;
-  reader) proofs=16 ;;
-  update) proofs=112 ;;
-  *) fail "unknown broken case $broken (reader, update)" ;;
+  '')      ;;
+  reader)  proofs=16 ;;
+  update)  proofs=112 ;;
+  capture) proofs=34 ;;
+  *) fail "unknown broken case $broken (reader, update, capture)" ;;
 esac
 [ -z "$broken" ] || work=$work/broken-$broken
 
@@ -45,7 +74,9 @@ status=0
 for proof in $proofs; do
   folder=$work/mutant_$proof
   mkdir -p "$folder"
-  sources=$(echo "${files[$proof]}" | sed -e "s#MUTANTS/#$work/mutants/#g" -e "s#\(^\| \)\(rtl\|tb\)/#\1$root/\2/#g")
+  [ -n "${files[$proof]:-}" ] || fail "no proof for mutant $proof"
+  sources=$(echo ${files[$proof]} | sed -e "s#MUTANTS/#$work/mutants/#g" -e "s#SRAM/#$sram/#g" \
+    -e "s#\(^\| \)\(rtl\|tb\)/#\1$root/\2/#g")
 
   # MODEL
   # Zero start, the clocks and the asynchronous resets as inputs of one
@@ -53,6 +84,7 @@ for proof in $proofs; do
   cat > "$folder/model.ys" <<YS
 read_slang --ignore-assertions --top miter_$proof $sources $here/miter_$proof.sv
 prep -top miter_$proof
+${cuts[$proof]:-}
 setundef -zero -init
 flatten
 clk2fflogic
@@ -75,7 +107,7 @@ YS
   # PROOF
   # Signal correspondence between the two copies, then induction. Only
   # "Networks are equivalent" is a proof; a limit or a time-out is not.
-  timeout 600 yosys-abc -c "read_aiger $folder/miter.aig; print_stats; strash; &get; &scorr; &put; dprove -r -m -j -F 2 -V 0 -A 8 -E 500" \
+  ( cd "$folder" && timeout 600 yosys-abc -c "read_aiger miter.aig; print_stats; strash; &get; &scorr; &put; dprove -r -m -j -F 2 -V 0 -A 8 -E 500" ) \
     > "$folder/abc.log" 2>&1
   if grep -q "^Networks are equivalent" "$folder/abc.log"; then
     printf '%-5s %-22s %s\n' PASS "mutant $proof" "changes no output ($(grep -o 'Time = *[0-9.]* sec' "$folder/abc.log" | tail -1))"
