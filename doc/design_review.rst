@@ -25,7 +25,9 @@ First review
        played. A truncated copy leaves stale words in its slot.
      - high
      - A copy is judged at its last beat and only ``frame_ok`` copies claim.
-     - bench ``test=errors``
+       ``frame_ok`` needs the IPv4 total length of a whole datagram, so a
+       copy that ends early with matching lengths never claims.
+     - bench ``test=errors`` (with ``and=short_copy``)
    * - R2
      - With B 12 packets behind A, a packet lost on A is rebuilt and bound;
        B's late copy then binds a second slot, leaking one slot per
@@ -57,10 +59,12 @@ First review
        the window; every copy lies beyond the window, nothing is bound, and
        output stops until reset.
      - high
-     - Resynchronization after ``RESYNC_COUNT`` copies beyond the window, or
-       at once when no slot is bound.
-     - bench ``test=seq`` (jump, wrap and an outage on both paths of 20
-       packet times)
+     - Resynchronization after ``RESYNC_COUNT`` copies outside the window,
+       below ``base`` or beyond it, or at once on a copy beyond the window
+       when no slot is bound.
+     - bench ``test=seq`` (jump ahead, restart behind, wrap and an outage on
+       both paths of 20 packet times) and ``test=underrun`` with
+       ``and=restart``
    * - R6
      - A core reset alone clears the FIFO write pointer but not the read
        pointer; an SDI reset alone replays old entries; a ring access during

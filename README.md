@@ -22,9 +22,25 @@ global route maps are `runs/congestion_metal4.png` and
 
 ## Status
 
-**Not signed off, and release 1.0 is not made.** The RTL is frozen (commit
-f24c7fb) and so is the outline: core 3,384.96 x 2,207.52 um, die 3,405.12 x
-2,230.20 um (7.594 mm2, aspect 1.533).
+**Not signed off, and release 1.0 is not made.** The RTL changed at commit
+2fe7cb7, which mends five defects of the RTL frozen at f24c7fb: a full media
+store that never recovered, a sender restarting behind base that was never
+played again, the first packet lost with `PLAYOUT_DELAY` 0, copies shorter
+than their datagram that played stale words, and a ring reset during a
+register access that could change a register. `doc/interface.rst` gives the
+repaired rules. On that RTL the bench passes 17 of 17 items for the base,
+ECO 1 and ECO 2 revisions (`build/signoff/int2`, `eco1_bench`,
+`eco2_bench`), and so do coverage (3 of 3), mutants (26 of 30 and 19 of 20,
+`build/signoff/mutants`), `make proofs`, the reset, store and ring probe
+checks, and `signoff run --early` with the floorplan and scan checks on its
+global placement. The outline is unchanged: core 3,384.96 x 2,207.52 um, die
+3,405.12 x 2,230.20 um (7.594 mm2, aspect 1.533).
+
+RUN_K_STATUS
+
+Everything below about run J and its ECOs, the table included, is of the
+RTL before commit 2fe7cb7. It shows what the flow gave on that design and
+does not describe the layout of the current RTL.
 
 Run J (`runs/route_j.rst`) is the flow rebuilt from committed files on an
 empty build folder (`make place FLOW_CORES=10`, `make finish
@@ -127,6 +143,27 @@ antenna nets were left. Its ECO columns were on run I after round 2.
 
 ## Open items
 
+- The layout of the current RTL: run K (`runs/route_k.rst`) has to finish
+  its repair rounds, and then the whole sign-off, our own checks, both
+  ECOs with their sign-off runs and the views must run on it. Until then
+  no figure of a routed database describes the current RTL, and the items
+  below that name run J are of the RTL before commit 2fe7cb7.
+- Mutant 34 (the arrival log's return valid stuck at 1) survives the
+  bench. In functional use it recomputes the last skew sample from the
+  same held values, so it changes no output (a simulation probe of the
+  skew, workload and errors runs saw identical `PATH_SKEW` histories), but
+  the miter of `bash scripts/proofs/prove.sh 34` is left undecided by ABC,
+  so this is not proved. Mutant 16 and 112 are proved by `make proofs`,
+  and mutant 6 is caught by `make store-check-fail`.
+- The ring probe (`make ring-probe`) reaches inside the design, so the
+  sign-off bench runs the ring-reset write only with its register
+  read-back, which passes on the frozen RTL as well (RTL simulation clears
+  the request fields in one instant); the check that fails on the frozen
+  RTL is the probe (`make ring-probe-fail`).
+- The `LOW_WATER` bound in `doc/interface.rst` (no underrun from 14 on)
+  comes from a sweep of 690 runs over the lost packet's position and
+  +/-20 ppm on commit 2fe7cb7's RTL, made with a scratch copy of the
+  testbench that is not committed.
 - Hold: one endpoint at fast, -0.035 ns in both modes on run J after
   rounds 3 and 4 (`map_ret_hit[0]` to `aborted_q`). Round 4's hold repair
   starts from -0.035 ns on this endpoint and reports +0.050 ns without
@@ -224,7 +261,7 @@ antenna nets were left. Its ECO columns were on run I after round 2.
 - Clock recovery settling: within 0.1 ppm after 10.75 s (+20 ppm) and
   10.77 s (-20 ppm) at the reset gain in the model (`make cr-settle`); the
   RTL run with the largest gains follows the model (`make cr-settle-rtl`).
-- Mutants 16 and 111 proved to change no output (`make proofs`).
+- Mutants 16 and 111 (112 in the draw of the RTL of commit 2fe7cb7) proved to change no output (`make proofs`).
 - ECO patches, benches, specification text and review rows E1 to E16; the
   database scripts that carry them into the routed database (`make eco1`,
   `make eco2`) with their own cell count.
@@ -270,7 +307,8 @@ antenna nets were left. Its ECO columns were on run I after round 2.
 | `make cr-settle` | clock recovery settling in the closed-loop model, 20 s of stream |
 | `make cr-settle-rtl` | the RTL loop with both gains at their largest, +20 and -20 ppm |
 | `make store-check` | every bench run with the store check bound into the store |
-| `make proofs` | proofs that mutants 16 and 111 change no output |
+| `make ring-probe` | the ring run with a ring reset in mid-request, checking that the ring node's request fields hold until the core's access |
+| `make proofs` | proofs that mutants 16 and 112 change no output (`bash scripts/proofs/prove.sh 34` tries mutant 34, undecided) |
 | `make place-global` | ORFS flow through global placement and scan stitching (as in CI) |
 | `make place` | ORFS flow through placement with our hooks |
 | `make cts`, `make route`, `make finish` | clock trees, routing, and the final database with its GDS |
@@ -294,7 +332,7 @@ antenna nets were left. Its ECO columns were on run I after round 2.
 
 Each own check has a `-fail` target that runs it on a bad input and passes
 only if the check fails there (`proofs-fail`, `reset-check-fail`,
-`store-check-fail`, `scan-shift-fail`, `clock-check-fail`,
+`store-check-fail`, `ring-probe-fail`, `scan-shift-fail`, `clock-check-fail`,
 `floorplan-check-fail`, `eco-count-fail`, `eco-check-fail`).
 
 The test command, which CI runs, is `.ci/run`; it calls `make ci` in two
