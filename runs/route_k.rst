@@ -44,4 +44,5 @@ into the clock gates of the store's path FIFOs, whose enables open in reset;
 run J had the same group at -0.199 ns before its repair rounds, which closed
 it.
 
-ROUTE_K_NEXT
+Global route ended with no overflow (Metal2 59.0%, Metal3 48.3%, Metal4
+35.5%, Metal5 19.4% of capacity).

@@ -36,7 +36,10 @@ checks, and `signoff run --early` with the floorplan and scan checks on its
 global placement. The outline is unchanged: core 3,384.96 x 2,207.52 um, die
 3,405.12 x 2,230.20 um (7.594 mm2, aspect 1.533).
 
-RUN_K_STATUS
+Run K (`runs/route_k.rst`) builds the layout of this RTL from an empty build
+folder with the flow and repair stage of run J, at 12 threads (`make place
+FLOW_CORES=12 && make finish FLOW_CORES=12 && make repair FLOW_CORES=12`).
+It has reached detailed routing; no sign-off has run on it yet.
 
 Everything below about run J and its ECOs, the table included, is of the
 RTL before commit 2fe7cb7. It shows what the flow gave on that design and
