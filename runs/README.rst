@@ -343,6 +343,16 @@ placement repair, scan flops and buffers included.
      - 0
      - 0 (sign-off routing)
      - not measured
+   * - run K before repair (RTL of commit 2fe7cb7, flow and repair stage of run J, 12 threads)
+     - commit 2fe7cb7
+     - 140 / 210 / 106
+     - routed and finished; repair round 1 started
+     - -4.319
+     - -606.5
+     - -0.160 (slow)
+     - 0
+     - 4 (router)
+     - not measured
 
 In the row "first pass, 3310 um core", timing and area are taken after the
 clock tree and its repair, with propagated clocks and placement parasitics
@@ -367,13 +377,17 @@ Runs F and G stop after the detailed route: setup is the flow's at global
 route, DRC the router's count after its last pass. Run I's and run J's
 rows are sign-off's, as run E2's, with hold at the corner named; the row
 of run J after round 2 is the view of round 3's study, which matches
-sign-off's parasitics, with the router's count.
+sign-off's parasitics, with the router's count. Run K's row is the repair round's
+view of the routed database before its first round (extracted parasitics,
+slow corner), with the router's count after its last pass.
 
 The runs that decided something have their own record:
 
 - ``route_j.rst``: run J, the flow rebuilt on a new machine, the studies
   of the repair round (slew bound, rebuffer runs), its four rounds, the
   whole sign-off after rounds 3 and 4, and the ECOs on it.
+- ``route_k.rst``: run K, the layout of the RTL mended at commit 2fe7cb7,
+  from an empty build folder.
 - ``route_i.rst``: run I, where the slow clock pins come from, the clock
   buffer study, the clock-pin slew split, the whole sign-off after each of
   three repair rounds, the calibrated estimates and buffer sizing (run I4),

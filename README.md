@@ -30,8 +30,9 @@ than their datagram that played stale words, and a ring reset during a
 register access that could change a register. `doc/interface.rst` gives the
 repaired rules. On that RTL the bench passes 17 of 17 items for the base,
 ECO 1 and ECO 2 revisions (`build/signoff/int2`, `eco1_bench`,
-`eco2_bench`), and so do coverage (3 of 3), mutants (26 of 30 and 19 of 20,
-`build/signoff/mutants`), `make proofs`, the reset, store and ring probe
+`eco2_bench`), and so do coverage (3 of 3), mutants (27 of 30 and 19 of 20,
+`build/signoff/h_mut_mutants`; 27 of 30 and 19 of 20 for each ECO
+revision), `make proofs`, the reset, store and ring probe
 checks, and `signoff run --early` with the floorplan and scan checks on its
 global placement. The outline is unchanged: core 3,384.96 x 2,207.52 um, die
 3,405.12 x 2,230.20 um (7.594 mm2, aspect 1.533).
@@ -39,7 +40,31 @@ global placement. The outline is unchanged: core 3,384.96 x 2,207.52 um, die
 Run K (`runs/route_k.rst`) builds the layout of this RTL from an empty build
 folder with the flow and repair stage of run J, at 12 threads (`make place
 FLOW_CORES=12 && make finish FLOW_CORES=12 && make repair FLOW_CORES=12`).
-It has reached detailed routing; no sign-off has run on it yet.
+Its place-to-finish part ran from 22:18 to 01:31, and repair round 1
+started after it; no database of run K has been repaired yet. Before repair
+(`build/flow_k0`, a copy of the finished database) the round's view reads
+core_clk setup -4.319 ns at slow (926 endpoints; run J read -3.152 ns and
+1,384 at the same point), and a sign-off in part (`signoff run
+signoff/iprx.toml -D work=build/flow_k0 -j 4 --only
+lock,design,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,gatesim
+--out build/signoff/iprx_k0`) gives:
+
+- pass: size, placement, structure, grid, `equiv` (6 of 6), crossings
+  (7 of 7, with the new reason for the ring node's request fields),
+  parasitics, corners, exceptions, constrained, sdc, macros;
+- pass: `rtl` (6 of 6), gate simulation (24 of 24 on the synthesized
+  and final netlists), and LVS in 12 of its 13 items;
+- fail, as expected before repair: `slack` (setup -4.319 ns; hold
+  -0.160 ns at fast on 67 endpoints; scan_out[5] output hold -0.006 ns at
+  fast), `electrical` (85 pins over the slew limit, 58 over the
+  capacitance limit at slow), `clocks` (clock-pin slew 759 ps at typical
+  on 23 pins), `routing` and `lvs` (the router's 4 leftover
+  violations, 3 of them Metal5 shorts near x 3,110 to 3,240 um, y 780 to
+  810 um) and `antenna` (177 nets). Run J's first repair round
+  took the same kinds of miss from -3.152 ns to -0.821 ns of setup and
+  left 19 antenna nets, and its later rounds closed setup; run K's rounds
+  have not yet run. The verdict: `SIGNOFF FAIL iprx (not signed off): 16
+  passed; failed: routing, lvs, slack, clocks, electrical; open: antenna`.
 
 Everything below about run J and its ECOs, the table included, is of the
 RTL before commit 2fe7cb7. It shows what the flow gave on that design and
@@ -340,7 +365,10 @@ only if the check fails there (`proofs-fail`, `reset-check-fail`,
 
 The test command, which CI runs, is `.ci/run`; it calls `make ci` in two
 lanes (`make -j2`, the flow beside the bench). The last landed CI run, of
-commit 8d862b1, passed in 529 s (8.8 minutes), within the 20-minute aim.
+commit 8d862b1, passed in 529 s (8.8 minutes), within the 20-minute aim. On
+commit 53c58d2, with the new bench parts, the ring probe and the third
+proof case, `.ci/run` on a clean clone took 22.8 minutes on this machine
+beside a layout run, over the aim.
 
 The bench writes no input files: its streams are generated in
 `tb/iprx_tb.sv`, so there is no `tests/cases/` folder.
