@@ -8,6 +8,7 @@ JOBS    ?= 8
 .PHONY: help bench mutants model early early-global check check-global ci signoff clean \
         reset-check reset-check-fail reset-check-netlist scan-shift scan-shift-fail \
         store-check store-check-fail ring-probe ring-probe-fail cr-settle cr-settle-rtl proofs proofs-fail \
+        lowwater-sweep \
         eco1-src eco2-src eco1-bench eco2-bench eco1-mutants eco2-mutants
 
 help:
@@ -69,6 +70,14 @@ ring-probe:
 # The probe must fail on a ring node whose ring reset clears those fields.
 ring-probe-fail:
 	bash scripts/ring_probe/ring_probe.sh reset
+
+# LOW WATER
+# The LOW_WATER bound after a give-up in doc/interface.rst, from 690 runs of a
+# patched copy of the bench. It takes about 15 minutes on three cores, so it
+# is not in CI.
+lowwater-sweep:
+	bash scripts/lowwater/build.sh
+	bash scripts/lowwater/sweep.sh
 
 # PROOFS
 # Mutants 16 and 112 of the sign-off's draw change no output.

@@ -188,10 +188,6 @@ antenna nets were left. Its ECO columns were on run I after round 2.
   read-back, which passes on the frozen RTL as well (RTL simulation clears
   the request fields in one instant); the check that fails on the frozen
   RTL is the probe (`make ring-probe-fail`).
-- The `LOW_WATER` bound in `doc/interface.rst` (no underrun from 14 on)
-  comes from a sweep of 690 runs over the lost packet's position and
-  +/-20 ppm on commit 2fe7cb7's RTL, made with a scratch copy of the
-  testbench that is not committed.
 - Hold: one endpoint at fast, -0.035 ns in both modes on run J after
   rounds 3 and 4 (`map_ret_hit[0]` to `aborted_q`). Round 4's hold repair
   starts from -0.035 ns on this endpoint and reports +0.050 ns without
@@ -236,6 +232,11 @@ antenna nets were left. Its ECO columns were on run I after round 2.
 
 ## Closed since run D
 
+- The `LOW_WATER` bound in `doc/interface.rst` is rebuilt from committed
+  files by `make lowwater-sweep`: in 690 runs over the lost packet's
+  position, +/-20 ppm on the SDI clock, `PLAYOUT_DELAY` 20 and a sender
+  period of 667 core cycles, 13 of 140 runs at 13 underran and none from
+  14 on.
 - Setup: met in both modes at every corner on run J after round 4 (whole
   sign-off). The pending setup row is removed.
 - ECO 2's cell limit: 203 of 300 (was 386 on run J after round 1 and 333
@@ -336,6 +337,7 @@ antenna nets were left. Its ECO columns were on run I after round 2.
 | `make cr-settle-rtl` | the RTL loop with both gains at their largest, +20 and -20 ppm |
 | `make store-check` | every bench run with the store check bound into the store |
 | `make ring-probe` | the ring run with a ring reset in mid-request, checking that the ring node's request fields hold until the core's access |
+| `make lowwater-sweep` | the `LOW_WATER` bound after a give-up, from 690 runs of a patched bench (about 15 minutes, not in CI) |
 | `make proofs` | proofs that mutants 16 and 112 change no output (`bash scripts/proofs/prove.sh 34` tries mutant 34, undecided) |
 | `make place-global` | ORFS flow through global placement and scan stitching (as in CI) |
 | `make place` | ORFS flow through placement with our hooks |
