@@ -80,7 +80,7 @@ lowwater-sweep:
 	bash scripts/lowwater/sweep.sh
 
 # PROOFS
-# Mutants 16 and 112 of the sign-off's draw change no output.
+# Mutants 16, 112 and 34 of the sign-off's draw change no output.
 proofs:
 	bash scripts/proofs/prove.sh
 

@@ -55,8 +55,30 @@ connect -nomap -set u_lost.u_tables.log_rdata u_kept.u_tables.log_rdata
 setundef -undriven -anyseq
 check -assert"
 
-# Mutant 34 is left out of the default run because its proof is undecided.
-proofs=${chosen:-16 112}
+# CLOCKS
+# Mutant 34's model makes each latch-based clock gate an ideal enable of the
+# flops behind it, which is exact because every flop runs on clk, and lets the
+# asynchronous resets act in the cycle they assert in. One AIG frame is then
+# one clock cycle, where clk2fflogic takes several, too many for induction.
+# The selects stop the model if a latch or a flop off the rising edge of clk
+# is left.
+declare -A before_cuts clocking
+clocking[34]="formalff -declockgate
+opt_clean
+select -assert-none t:\$dlatch
+select -assert-none r:CLK_POLARITY=0
+select -assert-none r:CLK_POLARITY w:clk %co1:+[CLK] %d
+async2sync"
+
+# The gate latch's closed branch is undefined; resolve it to the open branch
+# before the cut makes undefined bits free inputs, or the enable would be free
+# while clk is high. declockgate skips a gate held open, so its constant latch
+# is dropped before the zero start gives it an initial value.
+before_cuts[34]="opt_expr -mux_undef
+opt_dff t:\$dlatch
+opt_expr"
+
+proofs=${chosen:-16 112 34}
 case $broken in
   '')      ;;
   reader)  proofs=16 ;;
@@ -84,10 +106,11 @@ for proof in $proofs; do
   cat > "$folder/model.ys" <<YS
 read_slang --ignore-assertions --top miter_$proof $sources $here/miter_$proof.sv
 prep -top miter_$proof
+${before_cuts[$proof]:-}
 ${cuts[$proof]:-}
 setundef -zero -init
 flatten
-clk2fflogic
+${clocking[$proof]:-clk2fflogic}
 formalff -setundef -clk2ff -ff2anyinit
 setundef -undriven -anyseq
 opt -full

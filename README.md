@@ -176,13 +176,6 @@ antenna nets were left. Its ECO columns were on run I after round 2.
   ECOs with their sign-off runs and the views must run on it. Until then
   no figure of a routed database describes the current RTL, and the items
   below that name run J are of the RTL before commit 2fe7cb7.
-- Mutant 34 (the arrival log's return valid stuck at 1) survives the
-  bench. In functional use it recomputes the last skew sample from the
-  same held values, so it changes no output (a simulation probe of the
-  skew, workload and errors runs saw identical `PATH_SKEW` histories), but
-  the miter of `bash scripts/proofs/prove.sh 34` is left undecided by ABC,
-  so this is not proved. Mutant 16 and 112 are proved by `make proofs`,
-  and mutant 6 is caught by `make store-check-fail`.
 - The ring probe (`make ring-probe`) reaches inside the design, so the
   sign-off bench runs the ring-reset write only with its register
   read-back, which passes on the frozen RTL as well (RTL simulation clears
@@ -291,6 +284,11 @@ antenna nets were left. Its ECO columns were on run I after round 2.
   10.77 s (-20 ppm) at the reset gain in the model (`make cr-settle`); the
   RTL run with the largest gains follows the model (`make cr-settle-rtl`).
 - Mutants 16 and 111 (112 in the draw of the RTL of commit 2fe7cb7) proved to change no output (`make proofs`).
+- Mutant 34 (the arrival log's return valid stuck at 1) proved to change
+  no output (`make proofs`). Its model makes each clock gate an enable of
+  the flops behind it, so that one frame is one clock cycle and the
+  induction closes; `make proofs-fail` gives a counterexample for a
+  capture gate held open. Mutant 6 is caught by `make store-check-fail`.
 - ECO patches, benches, specification text and review rows E1 to E16; the
   database scripts that carry them into the routed database (`make eco1`,
   `make eco2`) with their own cell count.
@@ -338,7 +336,7 @@ antenna nets were left. Its ECO columns were on run I after round 2.
 | `make store-check` | every bench run with the store check bound into the store |
 | `make ring-probe` | the ring run with a ring reset in mid-request, checking that the ring node's request fields hold until the core's access |
 | `make lowwater-sweep` | the `LOW_WATER` bound after a give-up, from 690 runs of a patched bench (about 15 minutes, not in CI) |
-| `make proofs` | proofs that mutants 16 and 112 change no output (`bash scripts/proofs/prove.sh 34` tries mutant 34, undecided) |
+| `make proofs` | proofs that mutants 16, 112 and 34 change no output |
 | `make place-global` | ORFS flow through global placement and scan stitching (as in CI) |
 | `make place` | ORFS flow through placement with our hooks |
 | `make cts`, `make route`, `make finish` | clock trees, routing, and the final database with its GDS |
