@@ -1,6 +1,8 @@
 # iprx build: bench, models, flow, checks and sign-off.
 SHELL := /bin/bash
 export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 
 CONFIG  := signoff/iprx.toml
 JOBS    ?= 8
