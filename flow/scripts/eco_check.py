@@ -98,7 +98,8 @@ def main():
             errors.append("net %s has %d drivers: %s" % (net, len(names), " ".join(names[:4])))
 
     final = E.Design(netlist, cells, "patched")
-    eco = E.Design(E.read_verilog(arguments.eco), cells, "eco")
+    start = E.Design(E.read_dump(arguments.start), cells, "start")
+    eco = E.name_registers_as_start(E.Design(E.read_verilog(arguments.eco), cells, "eco"), start, cells)
 
     def points(design):
         return {key: net for key, net in E.endpoints(design).items()

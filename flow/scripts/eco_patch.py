@@ -1557,6 +1557,44 @@ def compare(start, eco, eco_points, family_members, arguments, label):
     return changed, prover, by_signature, open_claims
 
 
+UNNAMED = re.compile(r"^_\d+_$")
+
+
+def name_registers_as_start(design, start, cells):
+    # Synthesis numbers a register that it merged with an equal one (the top
+    # bits of a binary and a Gray count), so each netlist may give it another
+    # number. Such a register takes the start database's name where both
+    # drive the same named net; a cell that held that name is renumbered.
+    by_output = {}
+    for name, (master, pins) in start.netlist.instances.items():
+        if start.kind(name) == "sequential" and "Q" in pins:
+            by_output[canonical(pins["Q"])] = name
+    renames = {}
+    for name, (master, pins) in design.netlist.instances.items():
+        if not (UNNAMED.match(canonical(name)) and design.kind(name) == "sequential" and "Q" in pins):
+            continue
+        output = canonical(pins["Q"])
+        target = by_output.get(output)
+        if target and target != name and not UNNAMED.match(output):
+            renames[name] = target
+    if not renames:
+        return design
+    instances = design.netlist.instances
+    taken = set(instances) - set(renames)
+    moved = {}
+    for index, target in enumerate(sorted(set(renames.values()))):
+        if target in taken:
+            moved[target] = "_renumbered_%d_" % index
+    result = {}
+    for name, entry in instances.items():
+        result[renames.get(name, moved.get(name, name))] = entry
+    design.netlist.instances = result
+    for name, target in sorted(renames.items()):
+        print("eco_patch: %s register %s named %s as in the start database (output %s)"
+              % (design.label, name, target, canonical(result[target][1]["Q"])))
+    return Design(design.netlist, cells, design.label)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="base synthesized netlist")
@@ -1580,6 +1618,8 @@ def main():
     base = Design(read_verilog(arguments.base), cells, "base")
     start = Design(read_dump(arguments.start), cells, "start")
     eco = Design(read_verilog(arguments.eco), cells, "eco")
+    base = name_registers_as_start(base, start, cells)
+    eco = name_registers_as_start(eco, start, cells)
 
     # START AGAINST BASE
     # Every end point of the base netlist must have its function in the start
