@@ -1562,29 +1562,36 @@ UNNAMED = re.compile(r"^_\d+_$")
 
 def name_registers_as_start(design, start, cells):
     # Synthesis numbers a register that it merged with an equal one (the top
-    # bits of a binary and a Gray count), so each netlist may give it another
-    # number. Such a register takes the start database's name where both
-    # drive the same named net; a cell that held that name is renumbered.
+    # bits of a binary and a Gray count), and which of the two keeps its name
+    # can change from one netlist to the next. A register takes the name of
+    # the start register that drives the same named net. A logic cell that
+    # held that name is renumbered.
     by_output = {}
     for name, (master, pins) in start.netlist.instances.items():
         if start.kind(name) == "sequential" and "Q" in pins:
             by_output[canonical(pins["Q"])] = name
     renames = {}
     for name, (master, pins) in design.netlist.instances.items():
-        if not (UNNAMED.match(canonical(name)) and design.kind(name) == "sequential" and "Q" in pins):
+        if design.kind(name) != "sequential" or "Q" not in pins:
             continue
         output = canonical(pins["Q"])
         target = by_output.get(output)
-        if target and target != name and not UNNAMED.match(output):
+        if target and canonical(target) != canonical(name) and not UNNAMED.match(output):
             renames[name] = target
+    instances = design.netlist.instances
+    design_names = {canonical(name): name for name in instances}
+    moved = {}
+    for source, target in sorted(renames.items()):
+        holder = design_names.get(canonical(target))
+        if holder is None:
+            continue
+        if design.kind(holder) == "sequential":
+            print("eco_patch: %s register %s keeps its name, %s is taken" % (design.label, source, target))
+            renames.pop(source)
+            continue
+        moved[holder] = "_renumbered_%d_" % len(moved)
     if not renames:
         return design
-    instances = design.netlist.instances
-    taken = set(instances) - set(renames)
-    moved = {}
-    for index, target in enumerate(sorted(set(renames.values()))):
-        if target in taken:
-            moved[target] = "_renumbered_%d_" % index
     result = {}
     for name, entry in instances.items():
         result[renames.get(name, moved.get(name, name))] = entry
