@@ -26,6 +26,11 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 1.0
 
+# Metal5 over the turned SRAMs keeps only the gaps between their bars.
+if {$::env(IPRX_TURNED_METAL5)} {
+  source [file join [file dirname [info script]] turned_sram_metal5.tcl]
+}
+
 # METAL4 OVER THE SRAMS
 # A Metal4 obstruction over each SRAM (run E2) closed the gaps between the
 # SRAMs' Metal4 supply bars at the pin edge, and the detailed router then
