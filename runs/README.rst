@@ -353,6 +353,16 @@ placement repair, scan flops and buffers included.
      - 0
      - 4 (router)
      - not measured
+   * - run K, repair round 1 (stopped in its detailed route)
+     - commit 2fe7cb7
+     - 140 / 210 / 106
+     - round 1 repaired (-1.514 ns before routing); detailed route stopped after 9 passes
+     - -1.514
+     - -241.2
+     - 0.050 (slow)
+     - 0
+     - 1,136 (router, pass 9)
+     - not measured
 
 In the row "first pass, 3310 um core", timing and area are taken after the
 clock tree and its repair, with propagated clocks and placement parasitics

@@ -100,3 +100,151 @@ The run ended ``SIGNOFF FAIL iprx (not signed off): 16 passed; failed:
 routing, lvs, slack, clocks, electrical; open: antenna`` in 63 minutes at 4
 jobs beside the repair round. DRC, power, IR and the bench groups were not
 run on this database, which the repair rounds replace.
+
+Repair round 1
+--------------
+
+Round 1 started again from the finished database (``make repair
+FLOW_CORES=12``, 03:05), since the first attempt had been stopped in its
+detailed route. Its repair took 35 minutes and gave far less than run J's
+round 1:
+
+.. code-block:: text
+
+   rebuffer chains before repair: 73 cells removed (runs 3 or more deep), 7 nets joined
+   repair_design: 2,937 slew, 33 fanout, 11 capacitance pins; 3,595 buffers in 2,353 nets, 1,837 resized
+   setup (round's view): -1.178 ns before, -1.764 ns after (480 endpoints; 231 buffers, 310 resized)
+   hold: 433 endpoints, 205 buffers
+   10,851 nets changed
+   after repair round 1, before routing (extracted, placement estimates on changed nets)
+   core_clk           -1.514     -241.203       415          0.050
+   path delay          0.416        0.000         0              -
+
+Run J's round 1 reached +0.028 ns at the same point. Run K's worst path
+runs from the merge's ``resync`` register through 30 buffers of a long,
+high-fanout net to ``u_playout.ev_slot_error``. That logic is the same
+as in run J, so the distance between merge and playout, not the RTL
+change, is what the round cannot repair. Setup repair leaves runs of up
+to 41 rebuffer cells below ``rebuffer22523``.
+
+The round's detailed route converges slowly:
+
+.. code-block:: text
+
+   violations after each pass   106,025  24,829  23,049  4,990  2,173  1,533  1,280  1,196  1,136
+   elapsed minutes per pass          27      15      13     35     18     17     20      9     29
+
+From the fourth pass on, one router worker runs on alone for most of each
+pass while the machine is otherwise idle. The finished database shows
+where. Its route left 4 violations, all Metal5 shorts between signal nets
+at x 3,109 to 3,168 um, y 779 to 781 um, over the SDI FIFO macro (x 2,989
+to 3,209 um, y 697 to 1,382 um, turned R90). The detailed router's
+congestion reports of that route put 87 of 520 marks at the fifth pass,
+70 of 185 at the tenth and 28 of 56 at the fifteenth in the 200 um square
+at x 3,000 um, y 600 um, with most of the rest in the squares beside it.
+That is the corner where the east strip's lower logic meets the FIFO's
+bottom edge and bank 8's top corner. Above the FIFO only Metal5 is free,
+so the nets from that logic to the rest of the block cross the FIFO on
+Metal5, which runs across it.
+
+The turned SRAM grid (``pdn.tcl``) crosses the FIFO's Metal4 bars with
+TopMetal1 straps through stacked vias, and each via has a Metal5 pad. A
+script on the finished database (odb, every special-net Metal5 shape inside
+the FIFO) finds 1,296 pads in 80 bands 4.04 um high, one every 8.84 um, so
+300 of the FIFO's 685 um are closed to a Metal5 wire that crosses the whole
+macro, which meets a pad every 25.2 um. Only the 4.8 um gaps between the
+bands, about 11 tracks each, carry such wires. The 4 shorts lie in the gap
+from y 777.8 to 782.6 um, and a picture of Metal5 alone shows the crossing
+wires packed into the gaps, with jogs where they meet. The global router
+sees full Metal5 capacity wherever a gcell falls between two straps. The
+pin edge keepout (``pin_edge_keepout.tcl``) covers only the 2048x64 banks.
+Run J, on the same floorplan, routed its base in seven passes and round 1
+in 15 passes and 80 minutes. Run K's base needed 16 passes, since more of
+its nets cross the FIFO's lower part.
+
+The round had reached its tenth pass (1,136 violations) when the work
+stopped. It stops after its fifteenth pass at the latest
+(``IPRX_DETAILED_ROUTE_ITERATIONS``), writes
+``6_eco_repair_1_routed.odb``, and then places the diodes in a session of
+its own. A stopped round starts again from its repair, so at this pace
+round 1 takes longer than a working session.
+
+Global route over the turned SRAMs
+----------------------------------
+
+Global routing now cuts the Metal5 capacity over each turned SRAM by the
+share of its height that the pads close, measured on the database
+(``turned_sram_metal5.tcl``, ``IPRX_TURNED_METAL5 = 1``; commit 30ffd37):
+
+.. code-block:: text
+
+   turned sram metal5: u_merge.u_tables.u_descriptor.u_macro, 187 of 417 um closed, Metal5 adjustment 0.45
+   turned sram metal5: u_merge.u_tables.u_log.u_macro, 187 of 417 um closed, Metal5 adjustment 0.45
+   turned sram metal5: u_merge.u_tables.u_map.u_macro, 104 of 237 um closed, Metal5 adjustment 0.44
+   turned sram metal5: u_sdi_fifo.u_sram.u_macro, 300 of 685 um closed, Metal5 adjustment 0.44
+
+Both settings were tried on run K's tree database with the congestion
+script's five-iteration global route (``congestion.tcl``, 4 threads), and
+the Metal5 usage map was read over the FIFO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal5 over the SDI FIFO (2,945 routing cells)
+     - run K's setting
+     - capacity cut
+   * - mean usage
+     - 41.9%
+     - 71.6%
+   * - cells over 80%, over 100%
+     - 340, 1
+     - 601, 18
+   * - cells over 100% in its lowest 150 um (651 cells)
+     - 1
+     - 6
+
+With full capacity the global router saw the FIFO at under half its use,
+where the detailed router found the gaps full. With the cut it sees them
+as they are and has to move that demand elsewhere. The next run starts
+from run K's tree database (``4_cts.odb``) with this setting, in its own
+work folder (``build/flow_l``). Its global route has to end with no
+overflow before detailed routing starts. The long ``resync`` net is to be
+looked at before the rounds.
+
+ECO patches on run K's netlists
+-------------------------------
+
+ECO 1 was first tried on a copy of run K's finished database
+(``make -o eco1-synth eco1 FLOW_WORK=build/flow_k0
+ECO1_WORK=build/eco1_k0 ECO_CORES=6``), because the ECO netlists had
+never met this base. The patch script stopped at once:
+
+.. code-block:: text
+
+   eco_patch: 1 registers of the base are not in the ECO netlist, first _87816_
+   eco_patch: _87068_/Q has no equal net in the start database
+
+Synthesis merges ``u_sdi_fifo.rd_ptr[8]`` with the top bit of the Gray
+pointer, and the merged register gets a number, not a name. The base
+numbers it ``_87816_``, ECO 1 ``_87068_``, which in the base is a
+``nand3``. In ECO 2's netlist ``rd_ptr[8]`` keeps its name and
+``rd_ptr[3]`` is numbered. Both scripts now give each register the name
+of the start database's register that drives the same named net (commits
+4bbb63c and 0438e9d). The pre-route check had failed the same way (2 end
+points missing, 9 differing) and passes now. ``make eco-check-fail`` still
+fails on a patch that lacks its first connection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ECO 1 patch on the finished database
+     - 4 cells added, 1 removed, 4 new nets; check passes on 2,048 patterns
+   * - ECO 1 route (4 passes after the patch)
+     - 49, 27, 22, 4 violations (the base's 4 are left)
+   * - ECO 2 patch on that ECO 1 database (patch and check only)
+     - 171 cells added (28 registers), 0 removed; check passes on 2,048 patterns
+
+Run J's ECO 2 patch had 162 cells with 28 flops. These are trials on an
+unrepaired base. The ECO revisions are built again on the repaired one.

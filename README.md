@@ -40,11 +40,30 @@ global placement. The outline is unchanged: core 3,384.96 x 2,207.52 um, die
 Run K (`runs/route_k.rst`) builds the layout of this RTL from an empty build
 folder with the flow and repair stage of run J, at 12 threads (`make place
 FLOW_CORES=12 && make finish FLOW_CORES=12 && make repair FLOW_CORES=12`).
-Its place-to-finish part ran from 22:18 to 01:31, and repair round 1
-started after it; no database of run K has been repaired yet. Before repair
-(`build/flow_k0`, a copy of the finished database) the round's view reads
-core_clk setup -4.319 ns at slow (926 endpoints; run J read -3.152 ns and
-1,384 at the same point), and a sign-off in part (`signoff run
+It is routed and finished, but no database of run K has been repaired yet:
+
+- Before repair (`build/flow_k0`, a copy of the finished database) the
+  round's view reads core_clk setup -4.319 ns at slow (926 endpoints; run J
+  read -3.152 ns and 1,384 at the same point).
+- Repair round 1 repaired in 35 minutes, to -1.514 ns before routing (run
+  J: +0.028 ns). Its worst path is the merge's `resync` net, which
+  crosses to playout through 30 buffers. Its detailed route had reached
+  the tenth of at most fifteen passes, 1,136 violations after 3 hours 10
+  minutes, when the work stopped, so round 1 has no result.
+- The route's time goes to one router worker at a time on one spot, the
+  Metal5 over the SDI FIFO macro's lower part, next to bank 8's top
+  corner (x 3,000 to 3,200 um, y 600 to 800 um). The finished database's
+  only 4 violations lie there, and so do most of the router's congestion
+  marks. The turned SRAM grid's via pads close 300 of the FIFO's 685 um
+  to Metal5 wires that cross it, which the global router does not see.
+  Since a stopped round starts again from its repair, global routing now
+  gets the Metal5 capacity that is really left over the turned SRAMs
+  (commit 30ffd37). On run K's tree database it then sees the FIFO's
+  Metal5 at 71.6% on average and 18 routing cells over capacity, against
+  41.9% and 1 before. The next run starts from that tree database in
+  `build/flow_l` (`runs/route_k.rst`).
+
+A sign-off in part of the finished database (`signoff run
 signoff/iprx.toml -D work=build/flow_k0 -j 4 --only
 lock,design,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,gatesim
 --out build/signoff/iprx_k0`) gives:
@@ -60,11 +79,18 @@ lock,design,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,ant
   capacitance limit at slow), `clocks` (clock-pin slew 759 ps at typical
   on 23 pins), `routing` and `lvs` (the router's 4 leftover
   violations, 3 of them Metal5 shorts near x 3,110 to 3,240 um, y 780 to
-  810 um) and `antenna` (177 nets). Run J's first repair round
-  took the same kinds of miss from -3.152 ns to -0.821 ns of setup and
-  left 19 antenna nets, and its later rounds closed setup; run K's rounds
-  have not yet run. The verdict: `SIGNOFF FAIL iprx (not signed off): 16
-  passed; failed: routing, lvs, slack, clocks, electrical; open: antenna`.
+  810 um) and `antenna` (177 nets). The verdict: `SIGNOFF FAIL iprx (not
+  signed off): 16 passed; failed: routing, lvs, slack, clocks,
+  electrical; open: antenna`.
+
+Both ECO scripts were tried on run K's finished database, since its
+netlists differ from run J's. The patch script stopped on a register that
+synthesis numbers instead of naming (`u_sdi_fifo.rd_ptr[8]`, merged with
+its Gray bit), which each netlist numbers differently. Registers are now
+paired by the named net they drive (commits 4bbb63c and 0438e9d). ECO 1's
+patch then adds 4 cells and removes 1, and ECO 2's on it adds 171 (28
+registers). Both pass the pre-route check, and ECO 1 routes to the base's
+4 violations (`build/eco1_k0`).
 
 Everything below about run J and its ECOs, the table included, is of the
 RTL before commit 2fe7cb7. It shows what the flow gave on that design and
@@ -171,11 +197,21 @@ antenna nets were left. Its ECO columns were on run I after round 2.
 
 ## Open items
 
-- The layout of the current RTL: run K (`runs/route_k.rst`) has to finish
-  its repair rounds, and then the whole sign-off, our own checks, both
-  ECOs with their sign-off runs and the views must run on it. Until then
-  no figure of a routed database describes the current RTL, and the items
-  below that name run J are of the RTL before commit 2fe7cb7.
+- The layout of the current RTL: run K (`runs/route_k.rst`) has no
+  repaired database. Its first repair round's detailed route does not
+  converge within a working session, because one spot (Metal5 over the
+  SDI FIFO's lower part, x 3,000 to 3,200 um, y 600 to 800 um, where the
+  turned SRAM grid's via pads leave fewer Metal5 tracks than the global
+  router counts) takes one router worker most of each pass. The round's
+  view before routing is -1.514 ns (the merge's `resync` net to
+  playout). The next run starts from run K's tree database with global
+  routing's Metal5 capacity cut over the turned SRAMs (commit 30ffd37).
+  It must route with no overflow, and then run the repair rounds, the whole sign-off, our own checks, both ECOs with
+  their sign-off runs and the views. Until then no figure of a routed
+  and repaired database describes the current RTL, and the items below
+  that name run J are of the RTL before commit 2fe7cb7.
+- A repair round that is stopped starts again from its repair: nothing
+  of a stopped detailed route is kept.
 - The ring probe (`make ring-probe`) reaches inside the design, so the
   sign-off bench runs the ring-reset write only with its register
   read-back, which passes on the frozen RTL as well (RTL simulation clears
