@@ -254,9 +254,9 @@ The core's aspect ratio is 1.533 (``runs/first_pass.rst``). The die adds
 
 Signals are routed on Metal2 to Metal5. The global router sees TopMetal1
 without capacity, since with Metal5 as its top layer it closes Metal5 over
-every SRAM. Over a turned SRAM it counts only the Metal5 between the via
-pads of the supply grid, which close about 44% of the macro's height to
-wires that cross it.
+every SRAM. Over a turned SRAM, Metal5 obstructions cover the bands of
+the supply grid's via pads, which close about 44% of the macro's height
+to wires that cross it.
 
 Clock trees
 -----------

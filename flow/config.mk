@@ -51,8 +51,8 @@ export IPRX_METAL2_Y_OFFSET ?= 0.13
 # Metal5 obstruction along each bank's pin edge, this deep (um), from global
 # routing on (pin_edge_keepout.tcl); 0 adds none.
 export IPRX_PIN_EDGE_KEEPOUT ?= 10
-# 1: global routing counts only the Metal5 between a turned SRAM's bars
-# (turned_sram_metal5.tcl); 0 is run K's setting.
+# 1: Metal5 obstructions across each turned SRAM over its grid's via pads,
+# from global routing on (turned_sram_metal5.tcl); 0 is run K's setting.
 export IPRX_TURNED_METAL5 ?= 1
 export FASTROUTE_TCL = $(IPRX_FLOW)/scripts/fastroute.tcl
 # Channel heights and column gaps are sized from the global-route congestion:

@@ -172,41 +172,50 @@ round 1 takes longer than a working session.
 Global route over the turned SRAMs
 ----------------------------------
 
-Global routing now cuts the Metal5 capacity over each turned SRAM by the
-share of its height that the pads close, measured on the database
-(``turned_sram_metal5.tcl``, ``IPRX_TURNED_METAL5 = 1``; commit 30ffd37):
+The routers now see the bands. Before global routing, a Metal5
+obstruction is laid across each turned SRAM over each band of pads,
+measured on the database (``turned_sram_metal5.tcl``, ``IPRX_TURNED_METAL5
+= 1``). A routed database gets none.
 
 .. code-block:: text
 
-   turned sram metal5: u_merge.u_tables.u_descriptor.u_macro, 187 of 417 um closed, Metal5 adjustment 0.45
-   turned sram metal5: u_merge.u_tables.u_log.u_macro, 187 of 417 um closed, Metal5 adjustment 0.45
-   turned sram metal5: u_merge.u_tables.u_map.u_macro, 104 of 237 um closed, Metal5 adjustment 0.44
-   turned sram metal5: u_sdi_fifo.u_sram.u_macro, 300 of 685 um closed, Metal5 adjustment 0.44
+   turned sram metal5: u_merge.u_tables.u_descriptor.u_macro, 72 bands, 187 of 417 um closed
+   turned sram metal5: u_merge.u_tables.u_log.u_macro, 72 bands, 187 of 417 um closed
+   turned sram metal5: u_merge.u_tables.u_map.u_macro, 40 bands, 104 of 237 um closed
+   turned sram metal5: u_sdi_fifo.u_sram.u_macro, 80 bands, 300 of 685 um closed
+
+The global router's Metal5 resource falls from 1,691,028 to 1,660,776,
+which is the tracks that the bands close. A first try cut the capacity
+with ``set_global_routing_region_adjustment`` over each turned SRAM. It
+raised the derated Metal5 resource to 2,777,157 (a reduction of -64% in
+the router's own table), so it was dropped.
 
 Both settings were tried on run K's tree database with the congestion
-script's five-iteration global route (``congestion.tcl``, 4 threads), and
-the Metal5 usage map was read over the FIFO:
+script's five-iteration global route (``congestion.tcl``), and the Metal5
+usage map was read over the turned SRAMs:
 
 .. list-table::
    :header-rows: 1
 
-   * - Metal5 over the SDI FIFO (2,945 routing cells)
-     - run K's setting
-     - capacity cut
-   * - mean usage
-     - 41.9%
-     - 71.6%
-   * - cells over 80%, over 100%
-     - 340, 1
-     - 601, 18
-   * - cells over 100% in its lowest 150 um (651 cells)
-     - 1
-     - 6
+   * - Metal5 routing cells
+     - run K's setting: mean, over 80%, over 100%
+     - obstructions: mean, over 80%, over 100%
+   * - SDI FIFO (2,945 cells)
+     - 41.9%, 340, 1
+     - 73.0%, 1,296, 2
+   * - its lowest 150 um (651 cells)
+     - 49.0%, 86, 1
+     - 78.4%, 350, 2
+   * - arrival log (912 cells)
+     - 35.6%, 84, 0
+     - 72.2%, 352, 0
+   * - descriptor table (969 cells)
+     - 33.9%, 94, 0
+     - 67.9%, 352, 0
 
 With full capacity the global router saw the FIFO at under half its use,
-where the detailed router found the gaps full. With the cut it sees them
-as they are and has to move that demand elsewhere. The next run starts
-from run K's tree database (``4_cts.odb``) with this setting, in its own
+where the detailed router found the gaps full. The next run starts from
+run K's tree database (``4_cts.odb``) with the obstructions, in its own
 work folder (``build/flow_l``). Its global route has to end with no
 overflow before detailed routing starts. The long ``resync`` net is to be
 looked at before the rounds.

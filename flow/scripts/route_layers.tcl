@@ -26,7 +26,7 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 1.0
 
-# Metal5 over the turned SRAMs keeps only the gaps between their bars.
+# Metal5 over the turned SRAMs is open only between the grid's via pads.
 if {$::env(IPRX_TURNED_METAL5)} {
   source [file join [file dirname [info script]] turned_sram_metal5.tcl]
 }

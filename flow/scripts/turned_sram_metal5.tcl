@@ -4,12 +4,14 @@
 # 25.2 um along a bar). A Metal5 wire across the macro meets a pad on every
 # bar it lies over, so only the gaps between the bars carry such wires. The
 # global router counts full capacity between two straps, and run K's
-# detailed routes stalled in the gaps over the SDI FIFO. Each turned SRAM's
-# Metal5 capacity is cut by the share of its height that the pads close.
+# detailed routes stalled in the gaps over the SDI FIFO. A Metal5
+# obstruction across each turned SRAM over each band of pads shows both
+# routers what is left. A routed database gets none, since its wires may
+# lie there.
 set iprx_metal5 [[ord::get_db_tech] findLayer Metal5]
 set iprx_turned 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} {
+  if {$iprx_routed || ![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} {
     continue
   }
   set box [$inst getBBox]
@@ -50,23 +52,28 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 
-  # Union of the bands
+  # Union of the bands, each one obstruction across the macro
   set closed 0
-  set top $y0
+  set merged {}
   foreach band [lsort -integer -index 0 $bands] {
     lassign $band low high
-    set low [expr {max($low, $top)}]
-    if {$high > $low} {
-      set closed [expr {$closed + $high - $low}]
-      set top $high
+    if {[llength $merged] && $low <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+      lappend merged [list $low $high]
     }
   }
-  set share [expr {double($closed) / ($y1 - $y0)}]
-  set share [expr {min(0.9, $share)}]
-  set_global_routing_region_adjustment [list [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
-    [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]] -layer Metal5 -adjustment [format %.2f $share]
-  puts [format "turned sram metal5: %s, %.0f of %.0f um closed, Metal5 adjustment %.2f" [$inst getName] \
-    [ord::dbu_to_microns $closed] [ord::dbu_to_microns [expr {$y1 - $y0}]] $share]
+  foreach band $merged {
+    lassign $band low high
+    set low [expr {max($low, $y0)}]
+    set high [expr {min($high, $y1)}]
+    if {$high > $low} {
+      odb::dbObstruction_create [ord::get_db_block] $iprx_metal5 $x0 $low $x1 $high
+      set closed [expr {$closed + $high - $low}]
+    }
+  }
+  puts [format "turned sram metal5: %s, %d bands, %.0f of %.0f um closed" [$inst getName] [llength $merged] \
+    [ord::dbu_to_microns $closed] [ord::dbu_to_microns [expr {$y1 - $y0}]]]
   incr iprx_turned
 }
-puts "turned sram metal5: $iprx_turned turned SRAMs"
+puts "turned sram metal5: Metal5 obstructions over $iprx_turned turned SRAMs"

@@ -56,11 +56,10 @@ It is routed and finished, but no database of run K has been repaired yet:
   only 4 violations lie there, and so do most of the router's congestion
   marks. The turned SRAM grid's via pads close 300 of the FIFO's 685 um
   to Metal5 wires that cross it, which the global router does not see.
-  Since a stopped round starts again from its repair, global routing now
-  gets the Metal5 capacity that is really left over the turned SRAMs
-  (commit 30ffd37). On run K's tree database it then sees the FIFO's
-  Metal5 at 71.6% on average and 18 routing cells over capacity, against
-  41.9% and 1 before. The next run starts from that tree database in
+  Since a stopped round starts again from its repair, Metal5 obstructions
+  over the pad bands now show the routers what is left. On run K's tree
+  database a five-iteration global route then sees the FIFO's Metal5 at
+  73.0% on average, against 41.9% before. The next run starts from that tree database in
   `build/flow_l` (`runs/route_k.rst`).
 
 A sign-off in part of the finished database (`signoff run
@@ -204,8 +203,8 @@ antenna nets were left. Its ECO columns were on run I after round 2.
   turned SRAM grid's via pads leave fewer Metal5 tracks than the global
   router counts) takes one router worker most of each pass. The round's
   view before routing is -1.514 ns (the merge's `resync` net to
-  playout). The next run starts from run K's tree database with global
-  routing's Metal5 capacity cut over the turned SRAMs (commit 30ffd37).
+  playout). The next run starts from run K's tree database with Metal5
+  obstructions over the turned SRAMs' pad bands.
   It must route with no overflow, and then run the repair rounds, the whole sign-off, our own checks, both ECOs with
   their sign-off runs and the views. Until then no figure of a routed
   and repaired database describes the current RTL, and the items below
