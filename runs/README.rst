@@ -356,12 +356,12 @@ placement repair, scan flops and buffers included.
    * - run K, repair round 1 (stopped in its detailed route)
      - commit 2fe7cb7
      - 140 / 210 / 106
-     - round 1 repaired (-1.514 ns before routing); detailed route stopped after 9 passes
+     - round 1 repaired (-1.514 ns before routing); detailed route stopped after 10 passes
      - -1.514
      - -241.2
      - 0.050 (slow)
      - 0
-     - 1,136 (router, pass 9)
+     - 906 (router, pass 10)
      - not measured
 
 In the row "first pass, 3310 um core", timing and area are taken after the

@@ -131,8 +131,8 @@ The round's detailed route converges slowly:
 
 .. code-block:: text
 
-   violations after each pass   106,025  24,829  23,049  4,990  2,173  1,533  1,280  1,196  1,136
-   elapsed minutes per pass          27      15      13     35     18     17     20      9     29
+   violations after each pass   106,025  24,829  23,049  4,990  2,173  1,533  1,280  1,196  1,136  906
+   elapsed minutes per pass          27      15      13     35     18     17     20      9     29   55
 
 From the fourth pass on, one router worker runs on alone for most of each
 pass while the machine is otherwise idle. The finished database shows
@@ -162,8 +162,10 @@ Run J, on the same floorplan, routed its base in seven passes and round 1
 in 15 passes and 80 minutes. Run K's base needed 16 passes, since more of
 its nets cross the FIFO's lower part.
 
-The round had reached its tenth pass (1,136 violations) when the work
-stopped. It stops after its fifteenth pass at the latest
+The round was stopped in its eleventh pass (906 violations after the
+tenth, four hours into the route), since it could not end within the
+working session and its machine time was needed for the next run. A
+round's route stops after its fifteenth pass at the latest
 (``IPRX_DETAILED_ROUTE_ITERATIONS``), writes
 ``6_eco_repair_1_routed.odb``, and then places the diodes in a session of
 its own. A stopped round starts again from its repair, so at this pace

@@ -47,9 +47,9 @@ It is routed and finished, but no database of run K has been repaired yet:
   read -3.152 ns and 1,384 at the same point).
 - Repair round 1 repaired in 35 minutes, to -1.514 ns before routing (run
   J: +0.028 ns). Its worst path is the merge's `resync` net, which
-  crosses to playout through 30 buffers. Its detailed route had reached
-  the tenth of at most fifteen passes, 1,136 violations after 3 hours 10
-  minutes, when the work stopped, so round 1 has no result.
+  crosses to playout through 30 buffers. Its detailed route was stopped
+  in the eleventh of at most fifteen passes, with 906 violations after
+  four hours, so round 1 has no result.
 - The route's time goes to one router worker at a time on one spot, the
   Metal5 over the SDI FIFO macro's lower part, next to bank 8's top
   corner (x 3,000 to 3,200 um, y 600 to 800 um). The finished database's
