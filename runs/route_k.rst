@@ -254,7 +254,9 @@ fails on a patch that lacks its first connection.
      - 4 cells added, 1 removed, 4 new nets; check passes on 2,048 patterns
    * - ECO 1 route (4 passes after the patch)
      - 49, 27, 22, 4 violations (the base's 4 are left)
-   * - ECO 2 patch on that ECO 1 database (patch and check only)
+   * - ECO 1 repair round
+     - the unrepaired base's hold misses (402 endpoints) took about 300 hold buffers, so the own count failed: 317 added and moved against 300
+   * - ECO 2 patch on ECO 1's routed database (patch and check only)
      - 171 cells added (28 registers), 0 removed; check passes on 2,048 patterns
 
 Run J's ECO 2 patch had 162 cells with 28 flops. These are trials on an
