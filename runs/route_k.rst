@@ -138,10 +138,12 @@ From the fourth pass on, one router worker runs on alone for most of each
 pass while the machine is otherwise idle. The finished database shows
 where. Its route left 4 violations, all Metal5 shorts between signal nets
 at x 3,109 to 3,168 um, y 779 to 781 um, over the SDI FIFO macro (x 2,989
-to 3,209 um, y 697 to 1,382 um, turned R90). The detailed router's
-congestion reports of that route put 87 of 520 marks at the fifth pass,
-70 of 185 at the tenth and 28 of 56 at the fifteenth in the 200 um square
-at x 3,000 um, y 600 um, with most of the rest in the squares beside it.
+to 3,209 um, y 697 to 1,382 um, turned R90). The global router's
+congestion reports, written every fifth of its overflow passes, put 87 of
+520 marks at the fifth pass, 70 of 185 at the tenth and 28 of 56 at the
+fifteenth, its last, in the 200 um square at x 3,000 um, y 600 um, with
+most of the rest in the squares beside it. It ended with no overflow by
+filling that spot to capacity.
 That is the corner where the east strip's lower logic meets the FIFO's
 bottom edge and bank 8's top corner. Above the FIFO only Metal5 is free,
 so the nets from that logic to the rest of the block cross the FIFO on

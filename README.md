@@ -53,8 +53,8 @@ It is routed and finished, but no database of run K has been repaired yet:
 - The route's time goes to one router worker at a time on one spot, the
   Metal5 over the SDI FIFO macro's lower part, next to bank 8's top
   corner (x 3,000 to 3,200 um, y 600 to 800 um). The finished database's
-  only 4 violations lie there, and so do most of the router's congestion
-  marks. The turned SRAM grid's via pads close 300 of the FIFO's 685 um
+  only 4 violations lie there, and so do most of the global router's
+  congestion marks. The turned SRAM grid's via pads close 300 of the FIFO's 685 um
   to Metal5 wires that cross it, which the global router does not see.
   Since a stopped round starts again from its repair, Metal5 obstructions
   over the pad bands now show the routers what is left. On run K's tree
