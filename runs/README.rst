@@ -363,6 +363,16 @@ placement repair, scan flops and buffers included.
      - 0
      - 906 (router, pass 10)
      - not measured
+   * - run L (run K's tree; Metal5 obstructions over the turned SRAMs)
+     - commit 2fe7cb7
+     - 140 / 210 / 106
+     - global route and its repair; detailed route started
+     - -0.10 (global route report)
+     - -0.21
+     - -0.483 (after its hold repair)
+     - 0
+     - not reached
+     - not measured
 
 In the row "first pass, 3310 um core", timing and area are taken after the
 clock tree and its repair, with propagated clocks and placement parasitics

@@ -224,6 +224,30 @@ work folder (``build/flow_l``). Its global route has to end with no
 overflow before detailed routing starts. The long ``resync`` net is to be
 looked at before the rounds.
 
+Run L: the obstructions on run K's tree
+---------------------------------------
+
+Run L starts from a copy of run K's databases up to the tree
+(``build/flow_l``) and routes them with the obstructions (ORFS
+``do-5_1_grt`` at 8 threads, then ``make finish
+FLOW_WORK=build/flow_l FLOW_CORES=12``):
+
+.. code-block:: text
+
+   global route: Metal5 resource 1,660,776 (run K 1,691,028); overflow 0 (run K 0)
+   congestion marks at overflow passes 5, 15, 25:  530, 45, 2   (run K at 5, 10, 15: 520, 185, 56)
+   route time 686 s (run K 439 s); Metal5 demand 20.2% of its resource
+   repair after global route, setup: +0.001 ns (run K +0.004 ns)
+   repair after global route, hold: 677 endpoints from -1.306 ns, ends at -0.483 ns on
+     u_playout.read_line_stamp[4]/SCD (RSZ-0064), 21 minutes (run K: 568 from -0.744 ns to +0.050 ns)
+
+The global route needed more overflow passes, and its last two marks
+are still in the square at x 3,000 um, y 600 um. The hold miss on a
+scan input after its repair is new and not yet analysed. Its scan path
+runs in the playout unit next to the FIFO, so the longer detours of
+its clock or data nets around the closed bands are the first suspect.
+Run L's detailed route had started when the work stopped.
+
 ECO patches on run K's netlists
 -------------------------------
 

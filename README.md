@@ -59,8 +59,12 @@ It is routed and finished, but no database of run K has been repaired yet:
   Since a stopped round starts again from its repair, Metal5 obstructions
   over the pad bands now show the routers what is left. On run K's tree
   database a five-iteration global route then sees the FIFO's Metal5 at
-  73.0% on average, against 41.9% before. The next run starts from that tree database in
-  `build/flow_l` (`runs/route_k.rst`).
+  73.0% on average, against 41.9% before.
+- Run L starts from run K's tree database with the obstructions
+  (`build/flow_l`). Its global route ends with no overflow and setup
+  +0.001 ns after its repair, but its hold repair leaves -0.483 ns on a
+  scan input in playout (`read_line_stamp[4]`), which run K's met. Its
+  detailed route had started when the work stopped (`runs/route_k.rst`).
 
 A sign-off in part of the finished database (`signoff run
 signoff/iprx.toml -D work=build/flow_k0 -j 4 --only
