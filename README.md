@@ -54,12 +54,12 @@ It is routed and finished, but no database of run K has been repaired yet:
   Metal5 over the SDI FIFO macro's lower part, next to bank 8's top
   corner (x 3,000 to 3,200 um, y 600 to 800 um). The finished database's
   only 4 violations lie there, and so do most of the global router's
-  congestion marks. The turned SRAM grid's via pads close 300 of the FIFO's 685 um
-  to Metal5 wires that cross it, which the global router does not see.
-  Since a stopped round starts again from its repair, Metal5 obstructions
-  over the pad bands now show the routers what is left. On run K's tree
-  database a five-iteration global route then sees the FIFO's Metal5 at
-  73.0% on average, against 41.9% before.
+  congestion marks. The turned SRAM grid's via pads close 300 of the
+  FIFO's 685 um to Metal5 wires that cross it, which the global router
+  did not see. Metal5 obstructions over the pad bands now show the
+  routers what is left (commit 30853a7). On run K's tree database a
+  five-iteration global route then sees the FIFO's Metal5 at 73.0% on
+  average, against 41.9% before.
 - Run L starts from run K's tree database with the obstructions
   (`build/flow_l`). Its global route ends with no overflow and setup
   +0.001 ns after its repair, but its hold repair leaves -0.483 ns on a
