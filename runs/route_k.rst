@@ -246,7 +246,8 @@ are still in the square at x 3,000 um, y 600 um. The hold miss on a
 scan input after its repair is new and not yet analysed. Its scan path
 runs in the playout unit next to the FIFO, so the longer detours of
 its clock or data nets around the closed bands are the first suspect.
-Run L's detailed route had started when the work stopped.
+Run L's detailed route ended its first pass with 61,730 violations (run
+K's base route 61,604) and was stopped in its second pass with the work.
 
 ECO patches on run K's netlists
 -------------------------------

@@ -64,7 +64,9 @@ It is routed and finished, but no database of run K has been repaired yet:
   (`build/flow_l`). Its global route ends with no overflow and setup
   +0.001 ns after its repair, but its hold repair leaves -0.483 ns on a
   scan input in playout (`read_line_stamp[4]`), which run K's met. Its
-  detailed route had started when the work stopped (`runs/route_k.rst`).
+  detailed route was stopped in its second pass with the work (first
+  pass 61,730 violations, run K 61,604), so whether the obstructions
+  cure the stall is not known yet (`runs/route_k.rst`).
 
 A sign-off in part of the finished database (`signoff run
 signoff/iprx.toml -D work=build/flow_k0 -j 4 --only
