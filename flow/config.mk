@@ -202,6 +202,10 @@ export IPRX_REPAIR_SKIP_BUFFERING ?= 0
 # 1 stops a repair round after its report before routing, writing nothing
 # (a study of the repair on a copy of a routed database).
 export IPRX_REPAIR_STUDY ?= 0
+# The base's repair rounds in which the detailed router routes the whole
+# block again from the global route guides, rather than only the changed
+# nets (eco_repair.tcl, FULL ROUTE).
+export IPRX_REPAIR_REROUTE_ROUNDS ?= 1
 # An ECO's repair round also opens the data nets of at most this many
 # failing setup paths through its patch (eco_open_paths.tcl).
 export IPRX_ECO_PATH_LIMIT ?= 100

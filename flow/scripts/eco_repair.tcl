@@ -394,12 +394,48 @@ dict for {name pins} $after {
   incr rerouted
 }
 puts "eco repair: round $round, $rerouted nets changed, $kept cells kept in place"
+
 iprx_timing_report ${stem}_after.rpt "after repair round $round, before routing" {} \
   "extracted, placement estimates on changed nets"
 
 if {$::env(IPRX_REPAIR_STUDY)} {
   puts "eco repair: study, stopped before routing; nothing written"
   exit
+}
+
+# FULL ROUTE
+# In the base's rounds listed in IPRX_REPAIR_REROUTE_ROUNDS every net loses
+# its wires and keeps its global route guide, so that the detailed router
+# routes the whole block again, as in the flow's route, instead of
+# threading the changed nets through the wires that the others keep.
+# Every routed net of run L's
+# finished database carries a guide. Run L's round 1 changed 11,099 nets;
+# its incremental route started at 108,050 violations, where the whole
+# block's route started at 61,730, and had 2,579 left after six passes
+# (runs/route_k.rst).
+# An ECO's round routes only what it changed.
+if {$round in $::env(IPRX_REPAIR_REROUTE_ROUNDS) && [llength $keep_nets] == 0} {
+  set unguided 0
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      incr unguided
+      continue
+    }
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+  if {$unguided > 0} {
+    error "eco repair: $unguided routed nets have no global route guide; the full route needs one on each"
+  }
+  puts "eco repair: round $round routes the whole block again, wires of $cleared nets cleared, guides kept"
 }
 
 # DETAILED ROUTING
