@@ -206,6 +206,11 @@ export IPRX_REPAIR_STUDY ?= 0
 # block again from the global route guides, rather than only the changed
 # nets (eco_repair.tcl, FULL ROUTE).
 export IPRX_REPAIR_REROUTE_ROUNDS ?= 1
+# A repair round's legalizer puts no new or resized cell into a square of
+# IPRX_REPAIR_DENSITY_BIN um that its kept cells already fill to
+# IPRX_REPAIR_DENSITY_CAP percent (eco_repair.tcl, DENSITY CAP); 0 is off.
+export IPRX_REPAIR_DENSITY_CAP ?= 0
+export IPRX_REPAIR_DENSITY_BIN ?= 50
 # An ECO's repair round also opens the data nets of at most this many
 # failing setup paths through its patch (eco_open_paths.tcl).
 export IPRX_ECO_PATH_LIMIT ?= 100

@@ -204,6 +204,74 @@ if {(![info exists ::env(IPRX_REPAIR_KEEP)] || $::env(IPRX_REPAIR_KEEP) eq "") &
 # Only new and resized cells may move: the others are locked around the
 # legalizer and placed again after it. The cells that moved furthest are
 # listed.
+# DENSITY CAP
+# With IPRX_REPAIR_DENSITY_CAP (percent, 0 off) the legalizer may not put a
+# new or resized cell into a square of IPRX_REPAIR_DENSITY_BIN um whose kept
+# cells already fill that share of its free area: hard placement blockages
+# cover those squares while it runs. On run L the round's repair took the
+# squares beside the FIFO's lower corner from 57% to 68% of cell area (the
+# buffers of wires over the FIFO land at its edge), and that corner held
+# 1,800 of the 2,180 router violations left after the round's sixth pass
+# (runs/route_k.rst).
+proc iprx_density_blockages {cap bin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set x0 [$core xMin]
+  set y0 [$core yMin]
+  set step [expr {round($bin * $dbu)}]
+  set nx [expr {int(ceil(([$core xMax] - $x0) / double($step)))}]
+  set ny [expr {int(ceil(([$core yMax] - $y0) / double($step)))}]
+  array set used {}
+  array set taken {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set macro [$master isBlock]
+    if {!$macro && [$inst getPlacementStatus] eq "PLACED"} {
+      continue
+    }
+    set ix0 [expr {max(0, ([$box xMin] - $x0) / $step)}]
+    set ix1 [expr {min($nx - 1, ([$box xMax] - 1 - $x0) / $step)}]
+    set iy0 [expr {max(0, ([$box yMin] - $y0) / $step)}]
+    set iy1 [expr {min($ny - 1, ([$box yMax] - 1 - $y0) / $step)}]
+    for {set i $ix0} {$i <= $ix1} {incr i} {
+      for {set j $iy0} {$j <= $iy1} {incr j} {
+        set bx0 [expr {$x0 + $i * $step}]
+        set by0 [expr {$y0 + $j * $step}]
+        set w [expr {min([$box xMax], $bx0 + $step) - max([$box xMin], $bx0)}]
+        set h [expr {min([$box yMax], $by0 + $step) - max([$box yMin], $by0)}]
+        if {$w <= 0 || $h <= 0} {
+          continue
+        }
+        set area [expr {double($w) * $h}]
+        if {$macro} {
+          set taken($i,$j) [expr {[info exists taken($i,$j)] ? $taken($i,$j) + $area : $area}]
+        } else {
+          set used($i,$j) [expr {[info exists used($i,$j)] ? $used($i,$j) + $area : $area}]
+        }
+      }
+    }
+  }
+  set blockages {}
+  foreach key [array names used] {
+    lassign [split $key ,] i j
+    set bx0 [expr {$x0 + $i * $step}]
+    set by0 [expr {$y0 + $j * $step}]
+    set bx1 [expr {min([$core xMax], $bx0 + $step)}]
+    set by1 [expr {min([$core yMax], $by0 + $step)}]
+    set free [expr {double($bx1 - $bx0) * ($by1 - $by0) - ([info exists taken($key)] ? $taken($key) : 0)}]
+    if {$free <= 0.25 * $step * $step} {
+      continue
+    }
+    if {100.0 * $used($key) / $free >= $cap} {
+      lappend blockages [odb::dbBlockage_create $block $bx0 $by0 $bx1 $by1]
+    }
+  }
+  puts "eco repair: density cap $cap% in $bin um squares, [llength $blockages] squares closed to new and resized cells"
+  return $blockages
+}
+
 proc iprx_legalize {placed label} {
   set block [ord::get_db_block]
   set locked {}
@@ -221,7 +289,14 @@ proc iprx_legalize {placed label} {
       lappend free [list $inst {*}[$inst getLocation]]
     }
   }
+  set blockages {}
+  if {$::env(IPRX_REPAIR_DENSITY_CAP) > 0} {
+    set blockages [iprx_density_blockages $::env(IPRX_REPAIR_DENSITY_CAP) $::env(IPRX_REPAIR_DENSITY_BIN)]
+  }
   detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -398,8 +473,16 @@ puts "eco repair: round $round, $rerouted nets changed, $kept cells kept in plac
 iprx_timing_report ${stem}_after.rpt "after repair round $round, before routing" {} \
   "extracted, placement estimates on changed nets"
 
+# A study writes the repaired, unrouted database only when
+# IPRX_REPAIR_STUDY_DB names a file, for a look at where the round's cells
+# went.
 if {$::env(IPRX_REPAIR_STUDY)} {
-  puts "eco repair: study, stopped before routing; nothing written"
+  if {[info exists ::env(IPRX_REPAIR_STUDY_DB)] && $::env(IPRX_REPAIR_STUDY_DB) ne ""} {
+    write_db $::env(IPRX_REPAIR_STUDY_DB)
+    puts "eco repair: study, stopped before routing; repaired database written to $::env(IPRX_REPAIR_STUDY_DB)"
+  } else {
+    puts "eco repair: study, stopped before routing; nothing written"
+  }
   exit
 }
 
