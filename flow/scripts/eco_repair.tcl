@@ -313,6 +313,32 @@ proc iprx_legalize {placed label} {
   foreach move [lrange $moves 0 9] {
     puts [format "  %8.1f um  %s (%s)" {*}$move]
   }
+  # The free cells that stood over a macro before legalization, by macro,
+  # with their mean and longest move.
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set over [dict create]
+  foreach entry $free {
+    lassign $entry inst x y
+    foreach macro $macros {
+      set box [$macro getBBox]
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        lassign [$inst getLocation] nx ny
+        dict lappend over [$macro getName] [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu)}]
+        break
+      }
+    }
+  }
+  set count [tcl::mathop::+ 0 {*}[lmap {name distances} $over {llength $distances}]]
+  puts "eco repair: legalization $label, $count free cells stood over a macro before it:"
+  dict for {name distances} $over {
+    puts [format "  %-45s %5d cells, mean move %6.1f um, longest %6.1f um" $name [llength $distances] \
+      [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}] [tcl::mathfunc::max {*}$distances]]
+  }
   return [llength $locked]
 }
 
