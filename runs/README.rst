@@ -393,6 +393,16 @@ placement repair, scan flops and buffers included.
      - 0
      - 2,579 (router, pass 6)
      - not measured
+   * - run L, repair round 1 routing the whole block again (IPRX_REPAIR_REROUTE_ROUNDS)
+     - commit 21b439b
+     - 140 / 210 / 106
+     - round 1 repaired (same view); every net routed again from its guide; detailed route stopped in pass 11
+     - -1.807
+     - -272.0
+     - 0.050 (slow)
+     - 0
+     - 678 (router, pass 10)
+     - not measured
 
 In the row "first pass, 3310 um core", timing and area are taken after the
 clock tree and its repair, with propagated clocks and placement parasitics

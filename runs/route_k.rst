@@ -426,3 +426,95 @@ fails on a patch that lacks its first connection.
 
 Run J's ECO 2 patch had 162 cells with 28 flops. These are trials on an
 unrepaired base. The ECO revisions are built again on the repaired one.
+
+Repair round 1 with the whole block routed again
+------------------------------------------------
+
+Repair studies on run L's finished database (``make repair-study
+FLOW_CORES=4``, one folder each under ``build/``) show where the round's
+11,099 changed nets come from. Each row is the round's view before
+routing:
+
+.. code-block:: text
+
+   setting                                       nets changed   setup (ns)   TNS (ns)   failing
+   slew bound 1.0 ns (the round as run)              11,099       -1.807      -272.0      327
+   slew bound 1.5 ns                                  5,194       -2.863      -823.0      651
+   no slew bound                                      1,909       -2.909      -898.3      910
+   no slew bound, setup repair without buffering      2,827       -3.235      -755.4      426
+
+The slew bound is what repairs setup, so it stays. The round's
+detailed router now routes every net again from its global route guide,
+as the flow's route does, instead of threading the changed nets through
+the kept wires (``IPRX_REPAIR_REROUTE_ROUNDS = 1``, commit 21b439b).
+Every routed net of the finished database carries a guide. The round ran
+with ``make repair FLOW_CORES=12 IPRX_REPAIR_ROUNDS=1`` from 16:23. Its
+repair gave the same view as before to the last digit (a study at 3
+threads gave it too), and 64,013 nets lost their wires:
+
+.. code-block:: text
+
+   round 1 detailed route, violations after each pass
+   whole block again   85,983  38,558  37,389  5,529  2,606  2,180  1,778  1,570  1,401  1,272  678
+   changed nets only  108,050  26,093  24,078  6,004  3,245  2,579
+   flow's route        61,730  22,189  21,001  1,115    181    119     71     71      0
+
+The passes took 20 to 30 minutes each at first, then 10 to 20, and passes
+9 and 10 took 49 and 39 minutes. Routing the whole block again does not
+converge faster than the incremental route. After pass 10, 604 of the 678
+markers lay in the spot below. The round was stopped in pass 11, 4 h 48
+min in, to end the session; its checkpoint is written only after the
+last pass, so it has no result.
+
+From the sixth to the ninth pass, 1,143 to 1,430 markers lay in one spot, x 3,150
+to 3,300 um, y 600 to 800 um. Two 50 um squares there held 735 and 406
+of them after pass 6 and 740 and 404 after pass 8. This is the
+FIFO's lower right corner: the FIFO (R90, x 2,988 to 3,208 um, y 696 to
+1,382 um) has its pins on that edge, and the east strip lies beside it.
+After pass 8 the markers in those two squares were shorts (880) and
+spacing (261) on Metal2 (708), Metal3,
+Metal4 and Metal5, spread over many nets (the FIFO's ``rd_data[0]`` among
+them), so the corner is crowded. It is not one blocked pin.
+
+The round raises the density there. The cell area of kept and new cells
+(fill excluded) in squares around the corner, before and after the
+round's repair (``build/study_s0/repaired.odb``, the round's database
+before routing, written by a study with ``IPRX_REPAIR_STUDY_DB``):
+
+.. code-block:: text
+
+   square (um)                        finished database   after repair   with density cap 55%
+   x 3,200-3,300, y 650-800               57.1%               67.7%            62.5%
+   east strip x 3,210-3,395, y 600-1,000  52.1%               59.6%            59.4%
+   channel A x 1,900-2,000, y 1,400-1,500 48.9%               56.5%            58.0%
+
+Most of the new cells in the corner are buffers of long wires
+(``wire*``: 38 before, 93 after). The legalizer moves the round's new
+cells up to 560 um. The round now lists the free cells that stood over a
+macro before legalization (a study at 3 threads, ``build/study_s0b``):
+719 of the 6,549 did, mostly over the banks (bank 3: 138, bank 8: 115,
+bank 5: 106; mean moves of 125 to 205 um, the longest 561.6 um from bank
+8), and 33 over the FIFO (mean 81.9 um, longest 232.1 um). So the
+furthest moves are buffers that the repair put over the SRAMs, but the
+FIFO's own 33 explain only part of the corner's 55 extra wire buffers;
+the rest come from nets that pass the corner.
+
+The base route converged with its last markers in the same corner, and
+there the round adds ten points of cell area. A density cap for the
+round's legalizer is now an option (``IPRX_REPAIR_DENSITY_CAP``, percent
+of a 50 um square's free area that the kept cells fill; off by default).
+While it runs, hard placement blockages close such squares to new and
+resized cells. Studies with the same repair:
+
+.. code-block:: text
+
+   cap 55%   531 squares closed; corner 67.7% -> 62.5%; setup view -1.807 ns (unchanged);
+             furthest move 739 um
+   cap 50%   608 squares closed; the legalizer failed (DPL-0036)
+   cap 45%   683 squares closed; the legalizer failed (DPL-0036)
+
+At 50% and 45% the legalizer left cells unplaced and stopped; which
+cells and why was not analysed. The cap has not been tried with a
+detailed route. The corner calls for a
+lower density there in the base's placement too. That needs a new run
+from placement, as the register tree's skew does.

@@ -49,8 +49,12 @@ bands now show both routers what is left (commit 30853a7).
 
 Run L (`build/flow`; run K's folder is `build/flow_k`) routes run K's
 tree database with the obstructions. Its figures below come from the RTL
-of commit 2fe7cb7 and the flow of commit 30853a7, which is unchanged up to
-this README's commit except for the repair round's marker reports:
+of commit 2fe7cb7 and the flow of commit 30853a7. Up to this README's
+commit the flow changed only in the repair stage: its router's marker
+reports after every pass, its first round routing the whole block again
+(commit 21b439b, used in the last item below), and a density cap for its
+legalizer (off) with a listing of the cells that stood over a macro,
+which change nothing else:
 
 - Global route: no overflow; setup +0.001 ns after its repair. Its hold
   repair leaves -0.483 ns on a playout scan input
@@ -85,8 +89,19 @@ this README's commit except for the repair round's marker reports:
   converged slowly (108,050, 26,093, 24,078, 6,004, 3,245, 2,579
   violations, each pass from the fourth on about 20 minutes, mostly on
   one worker), and was stopped in its seventh pass, 2 h 37 min in, to
-  end the session. It has no result; the round now writes the router's
-  markers after every pass, so that the spot can be found.
+  end the session. It has no result.
+- Repair round 1 again, with its detailed router routing the whole block
+  from the global route guides (commit 21b439b, `make repair
+  FLOW_CORES=12 IPRX_REPAIR_ROUNDS=1`): the same view before routing,
+  then 85,983, 38,558, 37,389, 5,529, 2,606, 2,180, 1,778, 1,570, 1,401,
+  1,272 and 678 violations after passes 0 to 10. This converges no
+  faster than the incremental route; passes 9 and 10 took 49 and 39
+  minutes. From the sixth pass on, most markers (604 of 678 after pass
+  10) lie at the FIFO's lower right corner beside its pin edge, where the
+  repair takes the cell area from 57% to 68% of a 100 x 150 um area
+  (`runs/route_k.rst`). The round was stopped in pass 11, 4 h 48 min in,
+  to end the session, so it has no result and the next `make repair`
+  starts round 1 again.
 
 ECO 1's and ECO 2's patch scripts were tried on run K's finished
 database, since its netlists differ from run J's. The patch script had
@@ -205,14 +220,16 @@ antenna nets were left. Its ECO columns were on run I after round 2.
 - The layout of the current RTL: run L (`runs/route_k.rst`) routes clean
   and passes `routing` at sign-off, but has no repaired database. Its
   first repair round's detailed route does not converge within a working
-  session (2,579 violations after six passes, 2 h 37 min; one router
-  worker runs most of each pass). After its second pass its markers lie
-  beside the FIFO's lower corner in the east strip and along channel A
-  at the banks' pin edges, where the base route's last ones lay too
-  (`runs/route_k.rst`); which of them holds the late passes is not known
-  yet. Then the rounds, the
-  whole sign-off, our own checks, both ECOs with their sign-off runs and
-  the views remain. Until then no figure of a repaired database
+  session, whether it routes the changed nets only or the whole block
+  (678 violations after pass 10, 4 h 48 min). The late passes are held
+  by the FIFO's lower right corner in the east strip, which the base's
+  placement already fills to 57% and the round's repair to 68%. A
+  density cap for the round's legalizer (`IPRX_REPAIR_DENSITY_CAP`, off)
+  lowers that to 62.5% at 55% in studies and has not been tried with a
+  route; caps of 50% and 45% stop the legalizer. A lower density at that
+  corner in placement needs a new run from placement. Then the rounds,
+  the whole sign-off, our own checks, both ECOs with their sign-off runs
+  and the views remain. Until then no figure of a repaired database
   describes the current RTL, and the items below that name run J are of
   the RTL before commit 2fe7cb7.
 - Register skew on run L's base: core_clk 1.614 ns and sdi_clk 0.850 ns
@@ -386,8 +403,8 @@ antenna nets were left. Its ECO columns were on run I after round 2.
 | `make place-global` | ORFS flow through global placement and scan stitching (as in CI) |
 | `make place` | ORFS flow through placement with our hooks |
 | `make cts`, `make route`, `make finish` | clock trees, routing, and the final database with its GDS |
-| `make repair` | `IPRX_REPAIR_ROUNDS` (4) rounds, each: runs of rebuffer cells three or more deep removed, repair on the routed database with the last extraction scaled to sign-off's slow and fast corners and every net's slew bounded at 1.0 ns for the round's own repair, changed nets estimated with wire RC calibrated on that extraction, incremental global and detailed routing, antenna rounds, fill, final report and GDS again (buffer sizing by load is there, off) |
-| `make repair-study` | one repair round on a copy of the final database, stopped before routing, in `build/repair_study` (`STUDY_WORK`); settings on the command line |
+| `make repair` | `IPRX_REPAIR_ROUNDS` (4) rounds, each: runs of rebuffer cells three or more deep removed, repair on the routed database with the last extraction scaled to sign-off's slow and fast corners and every net's slew bounded at 1.0 ns for the round's own repair, changed nets estimated with wire RC calibrated on that extraction, incremental global routing, detailed routing of the changed nets (of every net in the rounds listed in `IPRX_REPAIR_REROUTE_ROUNDS`, round 1 by default), antenna rounds, fill, final report and GDS again (buffer sizing by load and a density cap for the legalizer, `IPRX_REPAIR_DENSITY_CAP`, are there, off) |
+| `make repair-study` | one repair round on a copy of the final database, stopped before routing, in `build/repair_study` (`STUDY_WORK`); settings on the command line; `IPRX_REPAIR_STUDY_DB` names a file for the repaired database |
 | `make views`, `make eco1-views`, `make eco2-views` | hand-off views of each revision's database: Liberty at slow, typical and fast (one session each), abstract LEF, GDS, netlist, SPEF, SDC, the final report and sign-off's timing and IR reports, in `build/flow/views`, `build/eco1/views` and `build/eco2/views` |
 | `make antenna-strict` | the kit's antenna deck without its higher-metal driver credit, on the final GDS |
 | `make route-congestion-map`, `make route-crossings` | Metal4 and Metal5 usage maps of the global route, and the nets between channels by unit and bus |
